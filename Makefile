@@ -9,8 +9,9 @@ CORES ?= 4
 
 -include flow/flow.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
 
-.PHONY: help bench mutants model early ci check-floorplan
+.PHONY: help bench mutants model early ci check-floorplan signoff
 
 help:
 	@echo "make bench            RTL testbench through signoff (lock, design, bench)"
@@ -21,6 +22,14 @@ help:
 	@echo "make early            signoff --early on every level"
 	@echo "make check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "make ci               everything CI runs"
+	@echo "make ci-flow          the flow part of CI: placement, views, early sign-off, floorplan check"
+	@echo "make cts-LEVEL        clock tree, scan stitching and timing repair for one level"
+	@echo "make route-LEVEL      global and detailed routing for one level"
+	@echo "make final-LEVEL      final database, netlist, parasitics and GDS for one level"
+	@echo "make views-LEVEL      a partition's LEF and timing views (one corner a session)"
+	@echo "make signoff-LEVEL    signoff run in full on one routed level"
+	@echo "make scan-shift       scan shift simulation through every chain of every level"
+	@echo "make signoff          every level to GDS, signoff runs and the project's own scripts"
 
 # Function checks on the RTL
 bench:
@@ -38,3 +47,18 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) -j2 mutants ci-flow CORES=3
 	@echo "ci: 3 passed, 0 failed"
+
+# Sign-off of the whole design
+# Builds every level to GDS, runs the command on each (partitions first, since the top reads
+# their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
+SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases
+
+signoff:
+	$(MAKE) -j2 --no-print-directory final-mxu_quadrant final-mxu_stager
+	@failed=""; \
+	for goal in $(SIGNOFF_GOALS); do \
+		echo "signoff: $$goal"; \
+		$(MAKE) --no-print-directory $$goal || failed="$$failed $$goal"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every goal passed"

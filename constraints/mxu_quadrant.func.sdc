@@ -4,6 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Core clock
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The top's tree reaches the clock pin 220 ps after the core_clk port
+set_clock_latency -source 220 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -33,7 +35,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The clock pin has no driving cell, so that the timing views do not count one into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

@@ -626,9 +626,12 @@ load is done.
 The top's ports are those of the interface page. The top drives
 ``l2w_data`` with ``{l2w_slice, l2w_slice}`` and ``l2w_mask`` with the half
 that ``l2w_addr[5]`` selects, and passes the other L2 ports straight
-between its pins and the stager. Each partition's scan chain ``i`` is
-joined in the order top, stager, quadrant 0 to 3, from ``scan_in[i]`` to
-``scan_out[i]``.
+between its pins and the stager. Scan chain ``i`` runs from ``scan_in[i]``
+through the stager's chain ``i``, then quadrants 0 to 3, then the top's own
+``core_clk`` flops, a lockup latch and the ``ring_clk`` flops, to
+``scan_out[i]``. Each level stitches its own chains after its clock tree is
+built, by clock leaf and placement, and leaves the first stage of every
+synchronizer off the chains.
 
 Ring station
 ------------

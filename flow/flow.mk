@@ -32,7 +32,7 @@ flow_steps.floorplan := do-floorplan
 flow_steps.place := do-place
 flow_steps.cts := do-cts
 flow_steps.route := do-route
-flow_steps.final := do-finish
+flow_steps.final := do-finish do-gds
 flow_steps.check := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow_result.synth := 1_synth.odb
@@ -40,12 +40,12 @@ flow_result.floorplan := 2_floorplan.odb
 flow_result.place := 3_place.odb
 flow_result.cts := 4_cts.odb
 flow_result.route := 5_route.odb
-flow_result.final := 6_final.odb
+flow_result.final := 6_final.gds
 
 ifndef flow_level
 
-# Timing views start from placement unless told otherwise
-FLOW_ABSTRACT_FROM ?= place
+# Timing views start from the final database unless told otherwise
+FLOW_ABSTRACT_FROM ?= final
 flow_stages := synth floorplan place cts route final
 
 flow_dir = $(abspath $(FLOW_BUILD)/$(1))
@@ -125,6 +125,12 @@ early: $(addprefix early-,$(FLOW_LEVELS))
 $(addprefix early-,$(FLOW_LEVELS)): early-%: place-%
 	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/3_place.odb --out $(FLOW_SIGNOFF)/$*.early -D flow_build=$(FLOW_BUILD)
 
+# Full sign-off of each routed level
+# The top's run reads the partitions' runs from their default folders, so run those first.
+.PHONY: $(addprefix signoff-,$(FLOW_LEVELS))
+$(addprefix signoff-,$(FLOW_LEVELS)): signoff-%: final-%
+	$(SIGNOFF) run signoff/$*.toml --out $(FLOW_SIGNOFF)/$* -D flow_build=$(FLOW_BUILD)
+
 # Floorplan check of the placed levels
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(addprefix place-,$(FLOW_LEVELS))
@@ -177,7 +183,7 @@ $(FLOW_PICTURES)/%.png: $(FLOW_BUILD)/%/3_place.odb scripts/layout_png.py
 # quadrant's early run fills the lane while the stager places.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) -j2 --no-print-directory place-mxu_quadrant place-mxu_stager views-mxu_quadrant \
+	$(MAKE) -j2 --no-print-directory FLOW_ABSTRACT_FROM=place place-mxu_quadrant place-mxu_stager views-mxu_quadrant \
 		early-mxu_quadrant place-mxu early-mxu_stager early-mxu check-floorplan
 
 else
@@ -194,7 +200,7 @@ flow_inputs := $(RESULTS_DIR)/$(flow_stage).inputs
 flow_new := $(flow_inputs).$(shell echo $$PPID)
 
 ifeq ($(flow_stage),abstract)
-  FLOW_ABSTRACT_FROM ?= place
+  FLOW_ABSTRACT_FROM ?= final
   export ABSTRACT_SOURCE := $(basename $(flow_result.$(FLOW_ABSTRACT_FROM)))
   flow_result.abstract := $(DESIGN_NAME).lef
   FLOW_VIEW_CORRECTIONS := flow/common/views.tcl

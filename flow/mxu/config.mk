@@ -79,3 +79,20 @@ export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tree reaches the five partition clock pins and the top's own flops. The partitions' views
+# give their insertion delays, which the tree builder balances against the flops.
+export MXU_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(MXU_PROJECT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(MXU_PROJECT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# Final
+# M8 and M9 get their resistance again for the drop analysis, and the partitions' layouts are
+# merged into the GDS, with the banks' cells left empty.
+export PRE_FINAL_REPORT_TCL = $(MXU_FLOW)/final.tcl
+export ADDITIONAL_GDS = $(MXU_BUILD)/mxu_quadrant/6_final.gds $(MXU_BUILD)/mxu_stager/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -44,3 +44,18 @@ export POST_GLOBAL_PLACE_TCL = flow/common/checks.tcl
 export POST_RESIZE_TCL = flow/mxu_stager/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/reports.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is built without repair. The hook puts the banks back on it 30 ps ahead of the
+# flops, times it from the constraints again and then repairs setup and hold.
+export MXU_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = flow/common/cts_pre.tcl
+export POST_CTS_TCL = flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Flat timing reads hold inside a partition a few ps worse than the partition alone
+export HOLD_SLACK_MARGIN = 10
+
+# Final
+# The banks have no layout, so the merged GDS leaves their cells empty
+export GDS_ALLOW_EMPTY = fakeregfile.*
