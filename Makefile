@@ -10,6 +10,7 @@ CORES ?= 4
 -include flow/flow.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
+include scripts/reports.mk
 
 .PHONY: help bench mutants model early ci check-floorplan signoff
 
@@ -29,6 +30,9 @@ help:
 	@echo "make views-LEVEL      a partition's LEF and timing views (one corner a session)"
 	@echo "make signoff-LEVEL    signoff run in full on one routed level"
 	@echo "make scan-shift       scan shift simulation through every chain of every level"
+	@echo "make flat-timing      flat timing across the levels, both modes, SS and FF"
+	@echo "make clock-table      clock insertion and skew against the budgets (CLOCK_TABLE=FILE)"
+	@echo "make level-reports    hold buffer area, SLVT share, utilization and channels"
 	@echo "make signoff          every level to GDS, signoff runs and the project's own scripts"
 
 # Function checks on the RTL
@@ -51,10 +55,13 @@ ci:
 # Sign-off of the whole design
 # Builds every level to GDS, runs the command on each (partitions first, since the top reads
 # their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
-SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases
+SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases \
+	flat-timing clock-table level-reports reports-cases
 
+signoff: CLOCK_TABLE = doc/clock_table.rst
 signoff:
 	$(MAKE) -j2 --no-print-directory final-mxu_quadrant final-mxu_stager
+	$(MAKE) --no-print-directory final-mxu
 	@failed=""; \
 	for goal in $(SIGNOFF_GOALS); do \
 		echo "signoff: $$goal"; \

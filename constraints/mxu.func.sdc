@@ -22,6 +22,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # in this mode, and times it at the 10 ns shift period in the shift mode.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+  # scan_en also reaches the ring station's flops, where the crossing bound below would
+  # override the ten cycles. Give those paths the same ten core cycles.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Derates

@@ -111,6 +111,14 @@ whatever gives the 9,644 um2 of core: 149 rows would do, and 150 rows (40.5 um) 
 puts it at 45.6% and leaves the die's south margin at 2.45 um. Its core is 39.42 um high, 7.4 um
 more than an upright SRAM with its 2 um halos, so every SRAM has rows above and below it.
 
+Because an upright SRAM leaves only those 7.4 um of M2 and M4 to cross it, the stager keeps its
+SRAMs out of the way of its east-west traffic. The A pair stands back to back at the west end
+(x 14 to 32.7 um in the stager's frame), with 12 um of rows for ``a_even``'s logic in front of
+its west-facing pins, and the B pair at the east end (x 217.6 to 236.3 um), beside the L2 write
+port. Only the west port and the L2 write port cross an SRAM. With the A pair in the middle of
+the stager, the L2 read data, the west quadrants' store data and the writer's output all
+crossed it, and global routing overflowed there (run route-1).
+
 The die then follows: 12 + 2 x 121.5 + 6 + 4 = 265 um wide and 265 / 1.5 = 176.67 um high,
 which is 4 + 2 x 58.86 + 2 x 6 + 40.5 + 2.45. Because 249 um is not a whole number of sites,
 the stager is 0.006 um narrower than the quadrant row, and its east strip is 4.006 um wide.
@@ -221,11 +229,8 @@ straps. Placed in the die it lies at about x 91.5 to 106.5 um and y 67.4 to 82.4
 
 * south of the die's horizontal centre line (88.3 um) and west of its vertical one (132.5 um),
   so wholly in the south-west quarter, and clear of that quarter's centre (66.3, 44.2 um),
-* 1.25 um east of ``u_quadrant2``'s pin window, which ends at x 90.1 um in the die, and west of
-  the stager's A SRAMs, so the stager's broadcast to ``u_quadrant2`` and its clock tree bend
-  around it,
-* 5.5 um west of the halo of ``a_even``, whose pins face west, so that the lower pins of that
-  SRAM have a lane of rows between them and the routing blockage,
+* 1.25 um east of ``u_quadrant2``'s pin window, which ends at x 90.1 um in the die, so the
+  stager's broadcast to ``u_quadrant2`` and its clock tree bend around it,
 * inside a partition that is placed once, so it costs area in the stager only.
 
 Power grid

@@ -6,9 +6,12 @@ FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 4
 FLOW_SIGNOFF ?= build/signoff
 
-# Keep the platform's list and bar DFFHQx4, which has no scan twin. The
-# platform overwrites DONT_USE_CELLS, so it goes on the command line.
-FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# Keep the platform's list but free the HB delay cells, and bar DFFHQx4, which
+# has no scan twin. One HB cell holds as long as two or three BUFx2 at the fast
+# corner, which keeps hold buffers within their share of the area. The platform
+# overwrites DONT_USE_CELLS, so it goes on the command line.
+flow_letters := A B C D E F G I J K L M N O P Q R S T U V W X Y Z
+FLOW_DONT_USE ?= *x1p*_ASAP7* $(addsuffix *xp*_ASAP7*,$(flow_letters) HA) ICG* DFFHQx4_ASAP7*
 
 # Stages in order, the stage each one starts from, its ORFS steps and result
 flow_previous.synth :=

@@ -81,11 +81,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# The tree reaches the five partition clock pins and the top's own flops. The partitions' views
-# give their insertion delays, which the tree builder balances against the flops.
+# The tree builder reaches the top's own flops. The hook then runs a buffered trunk to each of
+# the five partition clock pins and balances the partitions' flops, by their views' insertion
+# delays, and the top's own flops to the latest group.
 export MXU_SDC = $(SDC_FILE)
-export PRE_CTS_TCL = $(MXU_PROJECT)/flow/common/cts_pre.tcl
-export POST_CTS_TCL = $(MXU_PROJECT)/flow/common/cts_post.tcl
+export PRE_CTS_TCL = $(MXU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(MXU_FLOW)/cts_post.tcl
+export MXU_SLOW_VIEWS = $(MXU_QUADRANT_SLOW_LIB) $(MXU_STAGER_SLOW_LIB)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10

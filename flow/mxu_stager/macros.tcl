@@ -17,17 +17,18 @@ if {[array size sram] != 4} {
 }
 
 # Stand each pair upright and back to back, centred in the height. The even
-# SRAM faces west and the odd one east, each towards its own logic: the A
-# pair sits east of the keep-out and west of the L2 read pins, the B pair
-# east of the u_quadrant1 and u_quadrant3 windows beside the L2 write port.
-# A lane of 5.5 um between the keep-out and the A pair's halo keeps the
-# lower pins of a_even clear of the keep-out's routing blockage.
+# SRAM faces west and the odd one east, each towards its own logic. The A pair
+# sits at the west end, with 12 um of rows for a_even's logic in front of it,
+# and the B pair east of the u_quadrant1 and u_quadrant3 windows beside the L2
+# write port. A pair in the middle of the stager cut the horizontal routing of
+# M2 and M4 to a third, under all the traffic between the west quadrants, the
+# L2 read port and the store slice, and global routing overflowed there.
 set die [$block getDieArea]
 set halo 2.0
 set width 8.36
 set height 28.0
 set y [expr {([ord::dbu_to_microns [$die dy]] - $height) / 2}]
-set a_x [expr {[lindex $::env(MXU_KEEPOUT) 2] + 5.5 + $halo}]
+set a_x 14.0
 set b_x 217.6
 foreach {operand x orient} [list \
     a_even $a_x R0 a_odd [expr {$a_x + $width + $halo}] MY \
