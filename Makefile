@@ -11,6 +11,7 @@ CORES ?= 4
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include scripts/reports.mk
+include flow/handoff.mk
 
 .PHONY: help bench mutants model early ci check-floorplan signoff
 
@@ -33,6 +34,7 @@ help:
 	@echo "make flat-timing      flat timing across the levels, both modes, SS and FF"
 	@echo "make clock-table      clock insertion and skew against the budgets (CLOCK_TABLE=FILE)"
 	@echo "make level-reports    hold buffer area, SLVT share, utilization and channels"
+	@echo "make handoff          the top's views for chip integration in build/handoff"
 	@echo "make signoff          every level to GDS, signoff runs and the project's own scripts"
 
 # Function checks on the RTL
@@ -49,14 +51,14 @@ model:
 # Everything CI runs, the function checks beside the flow
 ci:
 	$(MAKE) fourstate
-	$(MAKE) -j2 mutants ci-flow CORES=3
+	$(MAKE) -j2 mutants ci-flow CORES=3 FLOW_CORES=4
 	@echo "ci: 3 passed, 0 failed"
 
 # Sign-off of the whole design
 # Builds every level to GDS, runs the command on each (partitions first, since the top reads
 # their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
 SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases \
-	flat-timing clock-table level-reports reports-cases
+	flat-timing clock-table level-reports reports-cases handoff
 
 signoff: CLOCK_TABLE = doc/clock_table.rst
 signoff:

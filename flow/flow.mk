@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 FLOW_BUILD ?= build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 7
 FLOW_SIGNOFF ?= build/signoff
 
 # Keep the platform's list but free the HB delay cells, and bar DFFHQx4, which
@@ -130,9 +130,10 @@ $(addprefix early-,$(FLOW_LEVELS)): early-%: place-%
 
 # Full sign-off of each routed level
 # The top's run reads the partitions' runs from their default folders, so run those first.
+# Each run writes its figures to runs/signoff.csv, which is committed with the results.
 .PHONY: $(addprefix signoff-,$(FLOW_LEVELS))
 $(addprefix signoff-,$(FLOW_LEVELS)): signoff-%: final-%
-	$(SIGNOFF) run signoff/$*.toml --out $(FLOW_SIGNOFF)/$* -D flow_build=$(FLOW_BUILD)
+	$(SIGNOFF) run signoff/$*.toml --record --out $(FLOW_SIGNOFF)/$* -D flow_build=$(FLOW_BUILD)
 
 # Floorplan check of the placed levels
 .PHONY: check-floorplan check-floorplan-cases

@@ -21,6 +21,20 @@ sdc = ["constraints/mxu.func.sdc"]
 name = "shift"
 sdc = ["constraints/mxu.shift.sdc"]
 
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after the clock tree.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after clock tree synthesis"
+
+# Each chain passes from the core clock's flops to the ring clock's through a lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the core_clk and ring_clk parts of each scan chain"
+
 # Macros
 [[macro]]
 name = "fakeregfile_64x64"

@@ -14,11 +14,19 @@ gds = "$flow_build/mxu_quadrant/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mxu_quadrant.func.sdc"]
+sdc = ["constraints/mxu_quadrant.func.sdc", "constraints/partition_clock_driver.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mxu_quadrant.shift.sdc"]
+sdc = ["constraints/mxu_quadrant.shift.sdc", "constraints/partition_clock_driver.sdc"]
+
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after the clock tree.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after clock tree synthesis"
 
 # Banks
 [[macro]]

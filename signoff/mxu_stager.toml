@@ -14,11 +14,19 @@ gds = "$flow_build/mxu_stager/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mxu_stager.func.sdc"]
+sdc = ["constraints/mxu_stager.func.sdc", "constraints/partition_clock_driver.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mxu_stager.shift.sdc"]
+sdc = ["constraints/mxu_stager.shift.sdc", "constraints/partition_clock_driver.sdc"]
+
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after the clock tree.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after clock tree synthesis"
 
 # Operand SRAMs
 [[macro]]

@@ -77,6 +77,8 @@ export POST_GLOBAL_PLACE_TCL = $(MXU_PROJECT)/flow/common/checks.tcl
 export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 
 # Routing
+# Each scan output gets its buffer before global routing, once the chains are stitched.
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_PROJECT)/flow/common/scan_ports.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

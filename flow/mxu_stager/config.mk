@@ -56,6 +56,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Flat timing reads hold inside a partition a few ps worse than the partition alone
 export HOLD_SLACK_MARGIN = 10
 
+# Routing
+# Each scan output gets its buffer before global routing, once the chains are stitched.
+export PRE_GLOBAL_ROUTE_TCL = flow/common/scan_ports.tcl
+
 # Final
 # The banks have no layout, so the merged GDS leaves their cells empty
 export GDS_ALLOW_EMPTY = fakeregfile.*
