@@ -27,3 +27,23 @@ as the L2 write port crosses the B pair.
 
 Detailed routing at 4 threads was too slow for the schedule, so every level
 now runs on 7 threads (``FLOW_CORES``), two levels side by side.
+
+route-2: the stager's keep-out cut
+----------------------------------
+
+With the A pair at the west end, the stager's global routing overflowed
+again, by 2,331 instead of 8,445, now in the 10 um columns at x 70 to 100 um,
+over the whole height: the keep-out closes M1 to M6 over 15 of the 40.5 um
+there, and the A pair's traffic to the L2 read port and the east quadrants
+crosses it.
+
+.. code-block:: text
+
+   M2              212290        125638           59.18%             5 /  0 / 1218
+   M4              236557        155205           65.61%             6 /  0 / 862
+   Total          1146324        547105           47.73%            14 / 11 / 2331
+
+The stager's pre-route hook derates M2 to M6 by 10% instead of the platform's
+25% (``flow/mxu_stager/route.tcl``). The same three-iteration global route
+then left 39, and the flow's own global route converged with no overflow at
+51% on M2, 56% on M4 and 51% on M6.

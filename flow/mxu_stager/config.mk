@@ -57,8 +57,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# Each scan output gets its buffer before global routing, once the chains are stitched.
-export PRE_GLOBAL_ROUTE_TCL = flow/common/scan_ports.tcl
+# Each scan output gets its buffer before global routing, once the chains are stitched, and
+# the layers are derated less than the platform does.
+export PRE_GLOBAL_ROUTE_TCL = flow/mxu_stager/route.tcl
 
 # Final
 # The banks have no layout, so the merged GDS leaves their cells empty
