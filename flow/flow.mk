@@ -180,6 +180,14 @@ $(FLOW_PICTURES)/%.png: $(FLOW_BUILD)/%/3_place.odb scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $(@D)/$*.def $@ $(addprefix --lef ,$(flow_platform_lefs)) \
 		$(if $(filter mxu,$*),$(addprefix --lef ,$(wildcard $(flow_abstracts)/*.lef))) 2>>$(@D)/$*.log
 
+# Layout pictures of the routed levels, from their GDS
+.PHONY: layout-final-png
+layout-final-png: $(foreach level,$(FLOW_LEVELS),$(FLOW_PICTURES)/$(level)-final.png)
+
+$(FLOW_PICTURES)/%-final.png: $(FLOW_BUILD)/%/6_final.gds scripts/gds_png.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_png.py $< $@ 2>$(@D)/$*-final.log
+
 # Flow checks that CI runs after the bench
 # Independent levels run two at a time, each on FLOW_CORES threads. Make starts the first
 # goal that is ready whenever a lane frees, so the goals are listed in the order that keeps

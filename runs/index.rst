@@ -2,11 +2,14 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Timing is at the
-SS corner with 5% OCV and 30 ps setup uncertainty, on placement parasitics,
-with scan flops and clock gates in. Utilization counts cells, taps and
+SS corner with 5% OCV and 30 ps setup uncertainty. Up to the clock tree it
+rests on placement parasitics, with propagated clocks from the clock tree on;
+a routed run's figures are ``signoff run``'s, the worst over both modes and
+both corners on extracted parasitics. Utilization counts cells, taps and
 macros over the core. Hold, overflow and DRC are not measured before the
-clock tree and routing, and those cells are empty. The commit is that of the
-RTL; the flow scripts of place-1 were committed in 64c3622.
+clock tree and routing, and those cells are empty. Up to place-2 the commit
+is that of the RTL (the flow scripts of place-1 were committed in 64c3622);
+from place-4 on it is the commit of the flow that ran.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,70 @@ RTL; the flow scripts of place-1 were committed in 64c3622.
      - 
      - 2,382
      - place-2
+   * - place-4
+     - 7d72612
+     - ``mxu``
+     - placement
+     - +31.7
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 2,382
+     - place-2
+   * - cts-1
+     - 959b3be
+     - ``mxu_quadrant``
+     - clock tree
+     - +26.4
+     - 0
+     - +10.0
+     - 
+     - 
+     - 739 hold buffers
+     - cts-1
+   * - cts-1
+     - 959b3be
+     - ``mxu``
+     - clock tree, stopped
+     - 
+     - 
+     - -104.4 (4,262 hold buffers, RSZ-0060)
+     - 
+     - 
+     - 
+     - cts-1
+   * - route-1
+     - 959b3be
+     - ``mxu_quadrant``
+     - GDS, signoff-1
+     - +41.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,144.5
+     - signoff-1
+   * - route-1
+     - 959b3be
+     - ``mxu_stager``
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 8,445 (3 iterations)
+     - 
+     - 
+     - route-1
+   * - route-2
+     - b936a3b
+     - ``mxu_stager``
+     - global route
+     - -6.7
+     - 0.02
+     - 
+     - 2,331, then 0 at 10% derating
+     - 
+     - 
+     - route-1

@@ -47,7 +47,7 @@ proc scan_inputs {inst} {
   return $inputs
 }
 
-# Find the source behind a net, through buffers
+# Find the source behind a net, through buffers and delay cells
 proc scan_source {net} {
   while {1} {
     set driver [scan_driver $net]
@@ -55,7 +55,7 @@ proc scan_source {net} {
       return NULL
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return $driver
     }
     set net [[lindex [scan_inputs $inst] 0] getNet]
