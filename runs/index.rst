@@ -180,3 +180,69 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - 
      - route-1
+   * - cts-2
+     - a907ee9
+     - ``mxu_quadrant``
+     - clock tree
+     - +9.6
+     - 0
+     - +9.4
+     - 
+     - 
+     - 301 hold buffers
+     - cts-2
+   * - cts-2
+     - a907ee9
+     - ``mxu_stager``
+     - clock tree
+     - -15.6
+     - 
+     - +8.4
+     - 
+     - 
+     - 3,829 (1,318 hold buffers)
+     - cts-2
+   * - cts-2
+     - a907ee9
+     - ``mxu``, views from the partitions' clock trees
+     - clock tree
+     - -19.4
+     - 
+     - +10.2
+     - 
+     - 
+     - 104 hold buffers
+     - cts-2
+   * - final-1
+     - 11b038a
+     - ``mxu_quadrant``
+     - GDS, sign-off 26 of 27
+     - +15.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,115.1
+     - final-1
+   * - final-2
+     - a907ee9
+     - ``mxu_stager``
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 4,488 after 3 iterations
+     - 
+     - final-2
+   * - final-2
+     - a907ee9
+     - ``mxu``
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 112,262 (3 iterations)
+     - 
+     - 
+     - final-2

@@ -7,11 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails on M1 and M2, straps on M5 and M6, supply pins on M6
+# The straps are nearly twice as wide and twice as dense as the stager's. The quadrant routes
+# signals on M5 only sparsely and on M6 not at all, and its banks and PE array draw more
+# current per area than the 0.5% drop budget allows on a 5.4 um grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -10,77 +10,101 @@ project's own Tcl hooks, as a top level (`mxu`), one stager partition
 (`mxu_stager`) and four copies of the quadrant partition (`mxu_quadrant`),
 with twelve `fakeregfile_64x64` SRAMs.
 
-![Placed top level](runs/mxu-place.png)
+![Quadrant after routing](runs/mxu_quadrant-final.png)
 
 ## Status
 
-The RTL is complete at full size and passes its testbench. Every level is
-placed on its designed floorplan with positive setup slack at SS. Clock
-trees, routing, GDS, hand-off views and the full sign-off runs are not done
-yet, so nothing is signed off. Only `SIGNOFF PASS` from `signoff` counts as
-signed off.
+The RTL is complete at full size, passes its testbench and is frozen at
+commit 1485244: a later RTL change needs a reason from a report, a review or
+a failing test. Every level has its clock tree and scan chains; only the
+quadrant is routed to GDS and through a full `signoff run` so far. Nothing
+is signed off yet: only `SIGNOFF PASS` from `signoff` counts, and every
+measured miss stands in `signoff/pending` with its figure.
 
-The figures below come from commit d3f4e1c (the flow that CI runs, from an
-empty build folder, and the bench's workload figures) and from the last
-commit for coverage and mutants, whose bench adds tests only (runs `synth-1`, `place-1` and `place-2` in `runs/`). Timing is
-at placement, at the SS corner with 5% OCV, scan flops and clock gates, on
-estimated parasitics, so it is not a sign-off figure.
+The quadrant is routed, taken to GDS and through `signoff run` in full:
+`SIGNOFF OPEN`, 26 checks passed and its static drop on VSS is pending
+(runs final-1 and final-2). The stager has its clock tree and a converged
+global route, but its detailed routing had not converged when this state was
+committed. The top has its clock tree, built on the partitions' views from
+their clock tree stage, and its global routing overflows. So the stager and
+the top have no GDS, no full sign-off run and no flat timing yet (see Open).
+Figures come from the commits named in each run record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | WNS at placement +135.6 ps (quadrant), +8.4 ps (stager), +28.0 ps (top), TNS 0 | place-2 |
-| Placed cells | about 125,000 | 126,290 (4 x 22,089, 20,978, 16,956) | place-2 |
-| `DOT_DEPTH` | 1 or 2, from trial synthesis | 1 (peak 64 MACs per cycle) | synth-1 |
+| Clock | 1.0 GHz | quadrant: setup +14.0 ps, hold +5.7 ps, both modes, SS and FF, extracted; stager -15.6 ps and top -19.4 ps after their clock trees | final-2, cts-2 |
+| Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
-| Utilization | quadrant 52%, stager 46% | 51.7%, 45.6% | place-2 |
-| Top channels | at most 12 um | 6 um, west column 12 um | place-2, floorplan check |
-| Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | place-2, floorplan check |
-| SLVT share | at most 32% of cells | 25.8%, 16.7%, 11.1% at placement | place-2 |
+| Utilization | quadrant 52%, stager 46% | 53.4% (routed), stager 49.4% (clock tree) | final-2, cts-2 |
+| Top channels | at most 12 um | 6 um, west column 12 um | floorplan check |
+| Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | floorplan check |
+| SLVT share | at most 32% of cells | quadrant 25.0% (routed), stager 16.0% (clock tree) | final-2, cts-2 |
+| Hold buffers | under 8% of cell area | quadrant 1.16% (routed), stager 3.51% (clock tree) | final-2, cts-2 |
+| Banks' clock | 30 ps ahead of the flops at SS | quadrant 41 ps, stager 28 ps ahead | cts-2 |
+| Partition clock pins | 180 ps from the root, within 10 ps | quadrants 332 to 351 ps, stager 186 ps (views from the clock tree stage) | cts-2 |
+| Static IR drop | 0.5% a partition, 1.5% top | quadrant VSS 0.573%, VDD under 0.5% (1.47% on the 5.4 um grid of final-1) | final-2 |
+| Power, workload | | quadrant 27.6 mW | final-2 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI |
-| Skew, insertion delay | 100 ps, 600 ps | not measured (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Static IR drop | 2% (0.5% a partition, 1.5% top) | not measured | |
-| Setup and hold, flat, both modes | met | not run | |
+| Skew, insertion delay, flat | 100 ps, 600 ps | not measured (no routed top) | |
+| Setup and hold, flat, both modes | met | not run (no routed stager and top) | |
 
 ### Closed
 
 - Specification (`doc/`), interface, design review table with all twenty
   findings of the first review and the three of the second.
 - Both Murphi protocol models (`make model`), with their four
-  counterexamples replayed by the bench (`test=models`), which also walks
-  loads across the line checker's carry boundaries behind queued stores.
+  counterexamples replayed by the bench (`test=models`).
 - Reference model and the self-checking bench: eleven runs, all passing.
 - The full-size RTL of all three levels, with `DOT_DEPTH` set from the
-  first synthesis.
-- Constraints by level and mode, the flow to placement at every level on
-  the designed floorplan, the power grid, scan flop replacement, the CI
-  flow checks and `signoff run --early` on every level.
-- Four-state reset simulation in Icarus (`make fourstate`).
+  first synthesis, frozen at 1485244.
+- Constraints by level and mode, the flow scripts to GDS for every level on
+  the designed floorplan (the quadrant run to GDS), the power grid, scan
+  flop replacement and stitching, clock trees to the budgets' structure
+  (banks 30 ps ahead of the flops, trunks to the partitions, the top's flops
+  balanced to the partitions'), and the partitions' timing views, one corner
+  a session, from constraints without a driving cell on the clock.
+- The project's own checks: the four-state reset simulation
+  (`make fourstate`), the scan shift simulation (`make scan-shift`, passing
+  on the quadrant's final netlist, and `make scan-cases`), flat timing
+  across the levels (`make flat-timing`), the clock table
+  (`make clock-table`), hold buffer area, SLVT share, utilization and
+  channel widths (`make level-reports`), and the floorplan check in CI. Each
+  fails on its bad cases; flat timing and the clock table have run only on
+  stand-in netlists so far, and the clock table's bad case only on a
+  stand-in whose skew already broke the limit.
+- `make signoff` and `make handoff` (not yet run through, since the stager
+  and the top have no final database).
 
 ### Open
 
+- The stager's detailed routing does not converge fast: after three
+  iterations it still had about 4,500 violations. Its global routing
+  converges only with the routing layers derated 10%, because the keep-out
+  closes M1 to M6 over 15 of its 40.5 um and the A SRAM pair's traffic
+  crosses that cut (runs route-1, final-2). The stager therefore has no GDS
+  and no full sign-off run yet.
+- The top's global routing overflows (run final-2), so the top has no GDS,
+  no merged GDS and no full sign-off run. It was built on the partitions'
+  views from their clock tree stage, not from their final databases, and the
+  resizer used HB delay cells as port buffers there.
+- Flat timing, the clock table and the scan shift simulation of the stager
+  and the top wait for their final netlists. The scripts ran on stand-in
+  netlists and the scan shift simulation passed on the quadrant's final
+  netlist.
+- The quadrant's static drop on VSS is 0.573% against 0.5% at a bank's clock
+  buffer on its 2.7 um grid (VDD passes; 1.47% on the old 5.4 um grid). The
+  stager still has the 5.4 um grid.
+- The stager's own clock insertion is about 300 ps (budget 280 ps), so its
+  pin is clocked about 150 ps before the quadrants' pins instead of within
+  10 ps of them (`signoff/pending`, `clock_budget`).
 - Four mutants of the general draw and three of the control draw survive,
-  within both bars. Three of them (the resets of the queue's fields, walk
-  flags and per-tile MMA targets) act on registers that are written in the
-  same cycle as the valid bit that guards them, so by a reading of the RTL
-  no test can see them. One, a write address bit of the line-walk flags,
-  changes only loads in some queue slots, and the bench does not yet put a
-  boundary-crossing load in every slot. Three are lost resets (a
-  configuration synchronizer, a quadrant's preload valid and the store
-  path's read count) that have not been analysed.
-- Clock trees, routing, GDS, hand-off views (LEF, Liberty, netlist, SPEF,
-  SDC), scan stitching and its shift simulation, flat timing, the clock
-  table, power and IR drop, and full `signoff run` at each level: none is
-  built yet, so no level is signed off.
-- The top's logic (2,382 um2) does not fit the 12 um west column, and the
-  placer spreads the sequencer into the channels beside the stager.
-- The quadrant's pins are on M3 only, not M3 and M5, because mirrored copies
-  cannot keep both layers on the top's tracks. The L2 read pins sit about
-  20 um east of the stager's centre, to keep the 512-bit bus off the A
-  SRAMs.
-- The RTL is not frozen.
+  within both bars (see the previous records); three lost resets are not
+  analysed.
+- The top's logic (2,382 um2) does not fit the 12 um west column and spills
+  into the channels. The quadrant's pins are on M3 only.
+- Hand-off views (`make handoff`) have not been built from a final top.
 
 ## Using the repository
 
@@ -100,10 +124,19 @@ for the protocol models only, the Debian package `rumur`.
 | `make place-LEVEL` | the flow to placement for `mxu_quadrant`, `mxu_stager` or `mxu` |
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
+| `make final-LEVEL` | the flow to GDS for one level, with clock tree, scan stitching and routing |
+| `make signoff-LEVEL` | `signoff run` in full on one routed level, recorded in `runs/signoff.csv` |
+| `make scan-shift` | scan shift simulation through every chain of every level |
+| `make flat-timing` | flat timing of all three levels' final netlists, both modes, SS and FF |
+| `make clock-table` | clock latencies and skew against the budgets |
+| `make level-reports` | hold buffer area, SLVT share, utilization and channel widths |
+| `make handoff` | the top's GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's scripts (hours) |
 
 Every flow stage saves its database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `build/` may be a link to a
-folder elsewhere.
+folder elsewhere. The flow runs on 7 threads a level (`FLOW_CORES`), two
+levels side by side; CI runs it on 4.
 
 ## Documents
 
@@ -114,4 +147,6 @@ folder elsewhere.
 | `doc/floorplan.rst` | die, regions, pins, keep-out and power grid, with their derivation |
 | `doc/protocol_models.rst` | the two Murphi models, their findings and what they leave out |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
+| `doc/integration.rst` | hand-off views, supplies, clocks, modes and constraints for chip integration |
+| `doc/clock_table.rst` | clock latency and skew budgets beside the measured figures (generated) |
 | `runs/` | the run table and a record of each run that decided something |
