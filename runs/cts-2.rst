@@ -1,9 +1,9 @@
 cts-2: clock trees with HB delay cells, the top on trunks
 ========================================================
 
-The partitions' clock trees of this run come from commit a907ee9 (the
-quadrant already on its 2.7 um grid, the stager with its A SRAMs at the
-west end), and the top's from the same commit, built on timing views of the
+The partitions' clock trees of this run come from commit a907ee9, the
+quadrant's with its 2.7 um grid (committed in 5f2d3fb) and the stager's with
+its A SRAMs at the west end, and the top's from the same commit, built on timing views of the
 partitions' clock tree databases (``FLOW_ABSTRACT_FROM=cts``) in a build
 folder of its own, because the partitions' final databases were not ready.
 Latencies include the partitions' 220 ps source latency.

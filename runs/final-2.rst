@@ -4,8 +4,8 @@ final-2: the quadrant on its denser grid, the stager's and the top's routing
 Quadrant
 --------
 
-The quadrant ran again from its floorplan with the 2.7 um M5 and M6 grid
-(commit a907ee9). Its route stage stopped after detailed routing on a
+The quadrant ran again from its floorplan with the 2.7 um M5 and M6 grid,
+with the flow of commit 5f2d3fb (the grid) on a907ee9. Its route stage stopped after detailed routing on a
 failed rename of the router's log (``mv: cannot stat
 .../5_2_route.tmp.log``), because a second make of the same stage had run in
 the same folder at the same time. The routed database was complete; the

@@ -181,7 +181,7 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - route-1
    * - cts-2
-     - a907ee9
+     - 5f2d3fb
      - ``mxu_quadrant``
      - clock tree
      - +9.6
@@ -245,4 +245,15 @@ from place-4 on it is the commit of the flow that ran.
      - 112,262 (3 iterations)
      - 
      - 
+     - final-2
+   * - final-2
+     - 5f2d3fb
+     - ``mxu_quadrant``
+     - GDS, sign-off OPEN, 26 of 27
+     - +14.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,115.0
      - final-2
