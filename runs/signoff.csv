@@ -5,15 +5,15 @@ mxu_quadrant,bench_peak_macs_per_cycle,64
 mxu_quadrant,bench_store_latency_cycles,10
 mxu_quadrant,bench_workload_end_ns,4329
 mxu_quadrant,bench_workload_start_ns,40
-mxu_quadrant,cell_area_um2,3115.05
+mxu_quadrant,cell_area_um2,3115.53
 mxu_quadrant,core_area_um2,6766.58
 mxu_quadrant,die_area_um2,7151.49
 mxu_quadrant,excepted_endpoints,0
 mxu_quadrant,exceptions,4
-mxu_quadrant,hold_slack_ns,0.00567
+mxu_quadrant,hold_slack_ns,0.006617
 mxu_quadrant,period_ns,1
-mxu_quadrant,power_mw,27.6453
-mxu_quadrant,setup_slack_ns,0.014
+mxu_quadrant,power_mw,27.6381
+mxu_quadrant,setup_slack_ns,0.027086
 mxu_quadrant,synth_cells,22378
 mxu_quadrant,timed_endpoints,10438
-mxu_quadrant,wire_length_um,99328.5
+mxu_quadrant,wire_length_um,100811

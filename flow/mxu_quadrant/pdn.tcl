@@ -13,7 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The M5 offset puts a VSS and VDD pair just inside the rows' ends at the west bank's halo,
+# 0.07 um from the rails' ends, and the first pair 0.93 um inside the rows east of the east
+# bank. With an offset of 0.3 the pair fell into the halo, and the last via of each rail stood
+# 2 um from its end, where the two banks' clock buffers share one VSS rail: that rail dropped
+# 0.573% (run final-2).
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.9
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
