@@ -57,7 +57,7 @@ ci:
 # Sign-off of the whole design
 # Builds every level to GDS, runs the command on each (partitions first, since the top reads
 # their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
-SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases \
+SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases pin-access-cases \
 	flat-timing clock-table level-reports reports-cases handoff
 
 signoff: CLOCK_TABLE = doc/clock_table.rst

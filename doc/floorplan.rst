@@ -202,7 +202,7 @@ Pin windows
    * - ``mxu``
      - ``l2r_*``
      - north
-     - 80 um centred on the die (x 92.5 to 172.5 um), M5 and M7
+     - the stager's read window and 12 um beyond each end (x 123.9 to 193.8 um), M5 and M7
    * - ``mxu``
      - ``l2w_*``
      - east
@@ -214,9 +214,17 @@ Pin windows
 
 ``flow/mxu/io.tcl`` sets the top's regions, and the placer orders the pins within them. Every
 top port but the two clocks has its own buffer next to the pin, and the clocks get their root
-buffers from the clock tree. ``buffer_ports`` adds the buffers, except at ``scan_mode``, which
-the functional constraints hold at 0, so ``flow/mxu/buffer_ports.tcl`` buffers that port
-itself.
+buffers from the clock tree. ``buffer_ports`` adds the buffers, each a BUFx4
+(``BUFFER_PORTS_ARGS``): left to choose, it took the smallest buffer, which with the HB delay
+cells freed was HB3xp67 at 1,366 pins. ``scan_mode`` is the exception, since the functional
+constraints hold it at 0, so ``flow/mxu/buffer_ports.tcl`` buffers that port itself.
+
+The L2 read pins stand over the stager's read window and 12 um beyond each end. The bus runs
+down on M7 over ``u_quadrant1`` and the channel between the north quadrants, where the top has
+no horizontal layer, so a pin far from the window would have to reach it along the channel
+north of the stager. M7 over the window alone has too few tracks for the 629 wires, once the
+M9 straps' via stacks and the derating are taken off, hence the margin; the top's global
+routing derates M7 by 10% instead of the platform's 25% (``flow/mxu/route.tcl``).
 
 Keep-out
 --------
@@ -289,14 +297,45 @@ Routing layers
      - M2 to M7
      - M1, M2, M5, M6 in top regions, M8, M9
 
-The top's abstracts of the partitions close every layer up to M6 over the whole outline.
+The top's abstracts of the partitions close M1 to M5 over the whole outline, except a window
+at each signal pin, and the top closes M6 over each partition itself.
 ``write_abstract_lef -bloat_occupied_layers`` closes only the layers that hold a shape, and a
 floorplan database has none on M4 yet, so ``flow/mxu/abstract.tcl`` adds an obstruction on
-each layer first and writes the LEF to ``build/flow/mxu/abstract/``. ``make views-mxu_quadrant``
-and ``make views-mxu_stager`` run it after the partition's abstract stage, which writes the
-slow, fast and typical timing views from the placed database, one corner to a session. The
-typical view serves only sign-off, which reads every corner of the kit at the top and stops
-without it.
+each layer first. The LEF that this writes covers each layer with one rectangle, over the pins
+too, and the top's global routing then counted every wire of a hop as overflow at the
+partition's edge (run final-2). Three causes came out one after the other (run final-3):
+
+- The cover closed the pins themselves. The script therefore cuts a window out of the cover
+  at each signal pin, on the pin's layer and on the routing layer above: the pin's shape grown
+  by two routing pitches of that layer on every side and clipped to the outline.
+- The detailed router reaches a block's pin only by a via onto the pin, and the platform gives
+  an obstruction the wide-metal spacing of 72 nm on M4 to M6 (``USEMINSPACING OBS OFF``). With
+  windows of one pitch it found no access point on the stager's M4 pins (DRT-0073); with two
+  it reaches all of them.
+- Global routing treats a block's obstruction on its highest closed layer as closing the layer
+  above as well. With M6 in the abstract it found no M7 over the partitions, the top's only
+  layer there, and sent the L2 read bus and every other vertical net over M3 and M5 where it
+  had no room. A probe with one quadrant and forty nets across it showed it: they went round
+  the quadrant, and straight over it on M7 once the abstract stopped at M5 and a routing
+  obstruction of the block's own closed M6. The abstract therefore stops at M5, and
+  ``flow/mxu/partition_m6.tcl`` (after the power grid, whose vias land on the partitions' M6
+  supply pins) closes M6 over each partition with the same windows at its M6 signal pins.
+
+The supply pins on M6 stay in the LEF as pins, and the top reaches them by vias from M7. The
+LEF goes to ``build/flow/mxu/abstract/``.
+
+``make views-LEVEL`` then checks the LEF with ``scripts/pin_access.tcl``: the abstract alone in
+a small block on the top's track grid, with the top's M6 cover over it, a net on every signal
+pin, and the router's pin access, which stops on a pin that it cannot reach.
+``make pin-access-cases`` writes the stager's abstract with windows of one pitch and requires
+the check to fail on it. The windows rest on the partition's own router keeping other nets'
+wires out of them, since the abstract is written from the floorplan; nothing in the
+partition's flow enforces that, and a conflict would show only in sign-off's DRC of the top's
+merged layout. ``make views-mxu_quadrant`` and ``make views-mxu_stager`` write the LEF after
+the partition's abstract stage, which writes the slow, fast and typical timing views from the
+final database (from the placed one in CI, ``FLOW_ABSTRACT_FROM``), one corner to a session.
+The typical view serves only sign-off, which reads every corner of the kit at the top and
+stops without it.
 ``make place-mxu`` makes both partitions' views before the top's synthesis.
 
 Two corrections follow each view (``flow/common/views.tcl``). ``write_timing_model`` gives no

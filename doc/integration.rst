@@ -60,8 +60,8 @@ The outline is a 3:2 rectangle with the L2 read port on its north edge, the
 L2 write port on its east edge and every other port on its west edge. The Floorplan page gives
 the regions and the pin windows (section Pin windows), and the Interface
 page lists every port (section Ports). Commands, tokens, ring, clocks,
-resets and scan are on the west edge on M4 and M6, the L2 read port in an
-80 um window centred on the north edge on M5 and M7, and the L2 write port
+resets and scan are on the west edge on M4 and M6, the L2 read port in a
+70 um window of the north edge (x 123.9 to 193.8 um) on M5 and M7, and the L2 write port
 in a 62 um window on the east edge on M4 and M6. Every port except the two
 clocks has a buffer next to its pin.
 

@@ -100,8 +100,9 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
 # Partition views for the top
-# The top reads each partition as a LEF of its floorplan with every layer that the partition
-# owns closed (flow/mxu/abstract.tcl), and as the timing views of its abstract stage.
+# The top reads each partition as a LEF of its floorplan with M1 to M5 closed but for windows
+# at the signal pins (flow/mxu/abstract.tcl; the top closes M6 itself), checked for pin access
+# (scripts/pin_access.tcl), and as the timing views of its abstract stage.
 FLOW_PARTITIONS ?= mxu_quadrant mxu_stager
 FLOW_OPENROAD ?= openroad
 flow_abstracts = $(FLOW_BUILD)/mxu/abstract
@@ -110,14 +111,36 @@ flow_abstracts = $(FLOW_BUILD)/mxu/abstract
 $(addprefix views-,$(FLOW_PARTITIONS)): views-%: abstract-%
 	@mkdir -p $(flow_abstracts)
 	@lef=$(flow_abstracts)/$*.lef; \
-	key=$$(cat $(FLOW_BUILD)/$*/floorplan.sha256 flow/mxu/abstract.tcl | sha256sum | cut -d' ' -f1); \
+	key=$$(cat $(FLOW_BUILD)/$*/floorplan.sha256 flow/mxu/abstract.tcl flow/common/windows.tcl \
+		flow/mxu/partition_m6.tcl scripts/pin_access.tcl | sha256sum | cut -d' ' -f1); \
 	if [ -f $$lef ] && [ "$$(cat $$lef.sha256 2>/dev/null)" = "$$key" ]; then echo "$* LEF: inputs unchanged"; exit 0; fi; \
 	echo "$* LEF: writing $$lef"; rm -f $$lef.sha256; \
 	MXU_ABSTRACT_LEVEL=$* MXU_ABSTRACTS=$(flow_abstracts) \
 	MXU_QUADRANT_DB=$(FLOW_BUILD)/mxu_quadrant/2_floorplan.odb MXU_STAGER_DB=$(FLOW_BUILD)/mxu_stager/2_floorplan.odb \
 	$(FLOW_OPENROAD) -exit -no_init -no_splash flow/mxu/abstract.tcl >$(flow_abstracts)/$*.log 2>&1 \
 	|| { tail -20 $(flow_abstracts)/$*.log; exit 1; }; \
-	echo $$key >$$lef.sha256; tail -1 $(flow_abstracts)/$*.log
+	MXU_PIN_ACCESS_LEF=$$lef MXU_PIN_ACCESS_MASTER=$* \
+	$(FLOW_OPENROAD) -exit -no_init -no_splash scripts/pin_access.tcl >$(flow_abstracts)/$*.pin_access.log 2>&1 \
+	|| { grep -E 'pin access|ERROR' $(flow_abstracts)/$*.pin_access.log | head -5; exit 1; }; \
+	echo $$key >$$lef.sha256; tail -1 $(flow_abstracts)/$*.log; tail -1 $(flow_abstracts)/$*.pin_access.log
+
+# The pin access check on a bad abstract: the stager's, with windows of one routing pitch,
+# which left the router no access point on its M4 pins
+.PHONY: pin-access-cases
+pin-access-cases: floorplan-mxu_stager
+	@mkdir -p $(FLOW_BUILD)/cases/pin_access
+	@MXU_ABSTRACT_LEVEL=mxu_stager MXU_ABSTRACTS=$(FLOW_BUILD)/cases/pin_access MXU_PIN_WINDOW_PITCHES=1 \
+	MXU_QUADRANT_DB=$(FLOW_BUILD)/mxu_quadrant/2_floorplan.odb MXU_STAGER_DB=$(FLOW_BUILD)/mxu_stager/2_floorplan.odb \
+	$(FLOW_OPENROAD) -exit -no_init -no_splash flow/mxu/abstract.tcl >$(FLOW_BUILD)/cases/pin_access/abstract.log 2>&1 \
+	|| { echo "case narrow_windows: the bad abstract was not written"; exit 1; }
+	@MXU_PIN_ACCESS_LEF=$(FLOW_BUILD)/cases/pin_access/mxu_stager.lef MXU_PIN_ACCESS_MASTER=mxu_stager \
+	$(FLOW_OPENROAD) -exit -no_init -no_splash scripts/pin_access.tcl >$(FLOW_BUILD)/cases/pin_access/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'pin access: FAIL' $(FLOW_BUILD)/cases/pin_access/check.log; then \
+		echo "case narrow_windows: check failed as it must: $$(grep -m1 DRT-0073 $(FLOW_BUILD)/cases/pin_access/check.log)"; \
+	else \
+		echo "case narrow_windows: check did not fail on the bad input (exit $$status)"; exit 1; \
+	fi
 
 synth-mxu: $(addprefix views-,$(FLOW_PARTITIONS))
 
@@ -195,7 +218,7 @@ $(FLOW_PICTURES)/%-final.png: $(FLOW_BUILD)/%/6_final.gds scripts/gds_png.py
 # quadrant's early run fills the lane while the stager places.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) -j2 --no-print-directory FLOW_ABSTRACT_FROM=place place-mxu_quadrant place-mxu_stager views-mxu_quadrant \
+	$(MAKE) -j2 --no-print-directory FLOW_ABSTRACT_FROM=place place-mxu_quadrant place-mxu_stager views-mxu_quadrant pin-access-cases \
 		early-mxu_quadrant place-mxu early-mxu_stager early-mxu check-floorplan
 
 else

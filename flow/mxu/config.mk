@@ -50,7 +50,8 @@ export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(MXU_FLOW)/io.tcl
 export POST_FLOORPLAN_TCL = $(MXU_FLOW)/floorplan.tcl
 export PDN_TCL = $(MXU_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(MXU_PROJECT)/flow/common/checks.tcl
+# After the grid, the top closes M6 over the partitions (flow/mxu/partition_m6.tcl)
+export POST_PDN_TCL = $(MXU_FLOW)/post_pdn.tcl
 
 # Regions of the floorplan, in um
 export MXU_WEST_COLUMN = 12
@@ -73,12 +74,16 @@ export PLACE_DENSITY = 0.55
 # snapshot after ten rounds (GPL-0089).
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(MXU_FLOW)/buffer_ports.tcl
+# Every port gets a BUFx4. Left to choose, buffer_ports takes the smallest buffer, which with
+# the HB delay cells freed is HB3xp67: 1,366 delay cells stood at the top's pins.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(MXU_PROJECT)/flow/common/checks.tcl
 export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 
 # Routing
-# Each scan output gets its buffer before global routing, once the chains are stitched.
-export PRE_GLOBAL_ROUTE_TCL = $(MXU_PROJECT)/flow/common/scan_ports.tcl
+# Each scan output gets its buffer before global routing, once the chains are stitched, and M7
+# is derated less than the platform does.
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

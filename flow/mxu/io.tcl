@@ -2,11 +2,38 @@
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set middle [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
 set height [ord::dbu_to_microns [$die yMax]]
 
-# Put the L2 read port on the north edge, over the stager's read window
-set_io_pin_constraint -pin_names [get_ports {l2r_*}] -region top:[expr {$middle - 40}]-[expr {$middle + 40}]
+# Put the L2 read port on the north edge, straight over the stager's read window
+# The bus runs down on M7 over u_quadrant1 and the channel between the north quadrants, which
+# carry no horizontal layer for it. With the pins spread over 80 um about the die's middle, a
+# third of them stood over u_quadrant0 and their wires ran along the channel to the window.
+# The window's ends come from the stager's abstract, whose origin flow/mxu/macro_place.tcl puts
+# 0.144 um west of the west column's edge.
+set stager_master [[$block findInst u_stager] getMaster]
+set window {}
+foreach mterm [$stager_master getMTerms] {
+    if {[string match l2r_* [$mterm getName]]} {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend window [$box xMin] [$box xMax]
+            }
+        }
+    }
+}
+if {![llength $window]} {
+    error "io: the stager's abstract has no l2r_ pins"
+}
+set stager_x [expr {$::env(MXU_WEST_COLUMN) - 0.144}]
+# M7 over the window alone holds too few tracks for the bus: 46 um of 64 nm tracks, less the
+# M9 straps' via stacks (a fifth) and the derating, leave about 520 for its 629 wires. The pins
+# therefore spread 12 um beyond each end of the window, and the outer wires jog along the
+# channel north of the stager.
+set margin 12.0
+set window_west [expr {$stager_x + [ord::dbu_to_microns [tcl::mathfunc::min {*}$window]] - $margin}]
+set window_east [expr {$stager_x + [ord::dbu_to_microns [tcl::mathfunc::max {*}$window]] + $margin}]
+set_io_pin_constraint -pin_names [get_ports {l2r_*}] -region top:$window_west-$window_east
+puts "io: L2 read pins from x [format %.3f $window_west] to [format %.3f $window_east] um"
 
 # Find the stager's middle from the row stack of flow/mxu/macro_place.tcl
 # The partitions are not placed yet when this runs, so their heights come from the abstracts.
