@@ -202,7 +202,7 @@ Pin windows
    * - ``mxu``
      - ``l2r_*``
      - north
-     - the stager's read window and 12 um beyond each end (x 123.9 to 193.8 um), M5 and M7
+     - the stager's read window and 24 um west of it (x 111.9 to 181.8 um), M5 and M7
    * - ``mxu``
      - ``l2w_*``
      - east
@@ -219,12 +219,13 @@ buffers from the clock tree. ``buffer_ports`` adds the buffers, each a BUFx4
 cells freed was HB3xp67 at 1,366 pins. ``scan_mode`` is the exception, since the functional
 constraints hold it at 0, so ``flow/mxu/buffer_ports.tcl`` buffers that port itself.
 
-The L2 read pins stand over the stager's read window and 12 um beyond each end. The bus runs
-down on M7 over ``u_quadrant1`` and the channel between the north quadrants, where the top has
-no horizontal layer, so a pin far from the window would have to reach it along the channel
-north of the stager. M7 over the window alone has too few tracks for the 629 wires, once the
-M9 straps' via stacks and the derating are taken off, hence the margin; the top's global
-routing derates M7 by 10% instead of the platform's 25% (``flow/mxu/route.tcl``).
+The L2 read pins stand over the stager's read window and 24 um west of it. The bus runs down
+on M7 over the north quadrants, where the top has no horizontal layer, so a pin far from the
+window would have to reach it along the channel north of the stager. M7 over the window alone
+has too few tracks for the 629 wires, once the M9 straps' via stacks and the derating are taken
+off, hence the margin; it lies to the west, since ``u_quadrant1``'s pin row begins at the
+window's east end and its hop wires fill the channel there. The top's global routing derates
+M7 by 10% instead of the platform's 25% (``flow/mxu/route.tcl``).
 
 Keep-out
 --------

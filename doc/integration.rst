@@ -61,7 +61,7 @@ L2 write port on its east edge and every other port on its west edge. The Floorp
 the regions and the pin windows (section Pin windows), and the Interface
 page lists every port (section Ports). Commands, tokens, ring, clocks,
 resets and scan are on the west edge on M4 and M6, the L2 read port in a
-70 um window of the north edge (x 123.9 to 193.8 um) on M5 and M7, and the L2 write port
+70 um window of the north edge (x 111.9 to 181.8 um) on M5 and M7, and the L2 write port
 in a 62 um window on the east edge on M4 and M6. Every port except the two
 clocks has a buffer next to its pin.
 

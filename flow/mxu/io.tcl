@@ -27,11 +27,13 @@ if {![llength $window]} {
 set stager_x [expr {$::env(MXU_WEST_COLUMN) - 0.144}]
 # M7 over the window alone holds too few tracks for the bus: 46 um of 64 nm tracks, less the
 # M9 straps' via stacks (a fifth) and the derating, leave about 520 for its 629 wires. The pins
-# therefore spread 12 um beyond each end of the window, and the outer wires jog along the
-# channel north of the stager.
-set margin 12.0
+# therefore spread 24 um west of the window, and the western wires jog east along the channel
+# north of the stager. They stop at the window's east end, where u_quadrant1's pin row begins
+# and its hop wires fill the channel (the floorplan check holds the port between the two
+# quadrants' rows).
+set margin 24.0
 set window_west [expr {$stager_x + [ord::dbu_to_microns [tcl::mathfunc::min {*}$window]] - $margin}]
-set window_east [expr {$stager_x + [ord::dbu_to_microns [tcl::mathfunc::max {*}$window]] + $margin}]
+set window_east [expr {$stager_x + [ord::dbu_to_microns [tcl::mathfunc::max {*}$window]]}]
 set_io_pin_constraint -pin_names [get_ports {l2r_*}] -region top:$window_west-$window_east
 puts "io: L2 read pins from x [format %.3f $window_west] to [format %.3f $window_east] um"
 
