@@ -68,7 +68,11 @@ export MXU_KEEPOUT_STAGER = 79.5 0 94.5 15
 # Placement
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_DENSITY = 0.55
+# A dense target keeps the top's logic near the west column: at 0.55 it spread along the whole
+# channel north of the stager and the north strip, and a global route of three iterations on
+# the placed database overflowed by 28,387 (324.7 mm of wire); at 0.8, by 16,571 (252.3 mm),
+# all of it horizontal over the partitions' west ends (run final-3).
+export PLACE_DENSITY = 0.8
 # Leave the placer's routability mode off. The partitions close M1 to M6, so its congestion
 # estimate counts most tiles over them as overflowed, and the mode only reverts to its first
 # snapshot after ten rounds (GPL-0089).
