@@ -130,7 +130,11 @@ No top region is wider than 12 um. The west column holds about 1,950 um2 of rows
 the top's own logic (about 2,400 um2 of cells at placement with the port buffers, and 2,500
 um2 with taps), so the placer spreads the sequencer into the channels beside the column, as
 the current state below shows. The channels also carry hold buffers on the hop inputs, the
-supply straps and the signals that cross them.
+supply straps and the signals that cross them. Over a partition the top has only M7, which is
+vertical, so every horizontal wire of its logic runs in the column, a channel or a strip. At a
+placement density of 0.55 the logic spread along the whole channel north of the stager and
+the north strip; at 0.8 it stays near the west column, and a three-iteration global route of
+the placed top overflowed by 16,571 instead of 28,387, with 22% less wire (run final-3).
 
 A channel between a quadrant and the stager is 6 um. The 329 quadrant pins and the stager's
 matching window face each other across it, so most of the hop wires are straight M3 segments
@@ -139,8 +143,9 @@ of 6 um. The rotation of the B lanes moves each ``bc_b`` wire of ``u_quadrant1``
 7.3 um). The channel between the two quadrants of a row carries clock, reset, scan and
 ``cg_override`` from the west column to the east quadrants' windows.
 
-The top routes to M7, and both partitions close M1 to M6 over their whole outline (signals
-and supply pins), so over a partition the top has only M7, which runs north and south. Every
+The top routes to M7, and both partitions own M1 to M6 over their whole outline (signals
+and supply pins; their abstracts close M1 to M5 and the top closes M6, see Routing layers below),
+so over a partition the top has only M7, which runs north and south. Every
 east-west top route therefore runs in a channel or a strip. The L2 read bus (628 pins) drops
 from the north strip on M7 over the northern quadrants and turns into the stager's read
 window in the channel. The L2 write bus (626 pins) leaves the stager's east edge and reaches

@@ -257,3 +257,58 @@ from place-4 on it is the commit of the flow that ran.
      - 0
      - 3,115.0
      - final-2
+   * - final-3
+     - 68cc29f
+     - ``mxu_quadrant``
+     - GDS, sign-off PASS, 27 of 27
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-3
+   * - final-3
+     - 9f28076
+     - ``mxu_stager``
+     - detailed route, stopped in iteration 10
+     - 
+     - 
+     - 
+     - 0
+     - 568 after 9 iterations
+     - 
+     - final-3
+   * - final-3
+     - 7a81bfb
+     - ``mxu``
+     - global route (placed database, 3 iterations), density 0.55
+     - 
+     - 
+     - 
+     - 28,387
+     - 
+     - 
+     - final-3
+   * - final-3
+     - 3d49210
+     - ``mxu``
+     - global route (placed database, 3 iterations), density 0.8
+     - 
+     - 
+     - 
+     - 16,571
+     - 
+     - 
+     - final-3
+   * - final-3
+     - 3d49210
+     - ``mxu``
+     - clock tree; global route (3 iterations)
+     - +2.1
+     - 0
+     - +10.1
+     - 19,952
+     - 
+     - 
+     - final-3

@@ -16,35 +16,39 @@ with twelve `fakeregfile_64x64` SRAMs.
 
 The RTL is complete at full size, passes its testbench and is frozen at
 commit 1485244: a later RTL change needs a reason from a report, a review or
-a failing test. Every level has its clock tree and scan chains; only the
-quadrant is routed to GDS and through a full `signoff run` so far. Nothing
-is signed off yet: only `SIGNOFF PASS` from `signoff` counts, and every
-measured miss stands in `signoff/pending` with its figure.
+a failing test. Every level has its clock tree and scan chains. Only
+`SIGNOFF PASS` from `signoff` counts, and every measured miss stands in
+`signoff/pending` with its figure.
 
-The quadrant is routed, taken to GDS and through `signoff run` in full:
-`SIGNOFF OPEN`, 26 checks passed and its static drop on VSS is pending
-(runs final-1 and final-2). The stager has its clock tree and a converged
-global route, but its detailed routing had not converged when this state was
-committed. The top has its clock tree, built on the partitions' views from
-their clock tree stage, and its global routing overflows. So the stager and
-the top have no GDS, no full sign-off run and no flat timing yet (see Open).
-Figures come from the commits named in each run record in `runs/`.
+The quadrant is signed off: routed to GDS, `make signoff-mxu_quadrant` gives
+`SIGNOFF PASS` with all 27 checks (run final-3, flow of commit 68cc29f), and
+the scan shift simulation passes through its final netlist. The stager's
+detailed routing came down to 568 violations in nine iterations and was
+stopped in its tenth to commit this state. The top's global routing overflow
+fell from 112,262 to 16,571 (three iterations on the placed database; 19,952
+after the clock tree), once the partitions' abstracts were opened at their
+pins and stopped at M5 and the top's logic was placed more densely. The
+flow's own global route of the top ran its 30 iterations without converging
+on the sparser placement, and was stopped while iterating on the denser one
+(run final-3). So the stager and the top have no GDS, no full sign-off run,
+no merged GDS and no flat timing yet (see Open). Figures come from the
+commits named in each run record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +14.0 ps, hold +5.7 ps, both modes, SS and FF, extracted; stager -15.6 ps and top -19.4 ps after their clock trees | final-2, cts-2 |
+| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager -15.6 ps and top +2.1 ps after their clock trees, on placement parasitics | final-3 |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
-| Utilization | quadrant 52%, stager 46% | 53.4% (routed), stager 49.4% (clock tree) | final-2, cts-2 |
+| Utilization | quadrant 52%, stager 46% | 53.4% (routed), stager 49.4% (clock tree) | final-3, cts-2 |
 | Top channels | at most 12 um | 6 um, west column 12 um | floorplan check |
 | Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | floorplan check |
-| SLVT share | at most 32% of cells | quadrant 25.0% (routed), stager 16.0% (clock tree) | final-2, cts-2 |
-| Hold buffers | under 8% of cell area | quadrant 1.16% (routed), stager 3.51% (clock tree) | final-2, cts-2 |
+| SLVT share | at most 32% of cells | quadrant 25.0% (routed), stager 16.0% (clock tree) | final-3, cts-2 |
+| Hold buffers | under 8% of cell area | quadrant 1.22% (routed), stager 3.51% (clock tree) | final-3, cts-2 |
 | Banks' clock | 30 ps ahead of the flops at SS | quadrant 41 ps, stager 28 ps ahead | cts-2 |
-| Partition clock pins | 180 ps from the root, within 10 ps | quadrants 332 to 351 ps, stager 186 ps (views from the clock tree stage) | cts-2 |
-| Static IR drop | 0.5% a partition, 1.5% top | quadrant VSS 0.573%, VDD under 0.5% (1.47% on the 5.4 um grid of final-1) | final-2 |
-| Power, workload | | quadrant 27.6 mW | final-2 |
+| Partition clock pins | 180 ps from the root, within 10 ps | quadrants 318 to 336 ps, stager 165 ps (stager's view from its clock tree stage) | final-3 |
+| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368% (0.573% on VSS before the straps moved, 1.47% on the 5.4 um grid of final-1) | final-3 |
+| Power, workload | | quadrant 27.6 mW | final-3 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI |
 | Skew, insertion delay, flat | 100 ps, 600 ps | not measured (no routed top) | |
@@ -74,36 +78,51 @@ Figures come from the commits named in each run record in `runs/`.
   fails on its bad cases; flat timing and the clock table have run only on
   stand-in netlists so far, and the clock table's bad case only on a
   stand-in whose skew already broke the limit.
+- The quadrant: `SIGNOFF PASS`, 27 checks, after its M5 straps moved so that
+  the rails beside the banks keep their vias (run final-3).
+- The partitions' abstracts for the top open windows at every signal pin, stop
+  at M5 and leave M6 to the top's own cover, and `make views-LEVEL` checks each
+  for pin access (`scripts/pin_access.tcl`, bad case `make pin-access-cases`).
+  With the top's logic placed at a density of 0.8, these cut the top's
+  global-route overflow from 112,262 to 16,571 (run final-3).
 - `make signoff` and `make handoff` (not yet run through, since the stager
   and the top have no final database).
 
 ### Open
 
-- The stager's detailed routing does not converge fast: after three
-  iterations it still had about 4,500 violations. Its global routing
-  converges only with the routing layers derated 10%, because the keep-out
-  closes M1 to M6 over 15 of its 40.5 um and the A SRAM pair's traffic
-  crosses that cut (runs route-1, final-2). The stager therefore has no GDS
-  and no full sign-off run yet.
-- The top's global routing overflows (run final-2), so the top has no GDS,
-  no merged GDS and no full sign-off run. It was built on the partitions'
-  views from their clock tree stage, not from their final databases, and the
-  resizer used HB delay cells as port buffers there.
+- The stager's detailed routing does not converge in the time of a session:
+  18,852, 5,436, 4,488, 1,241, 922, 788, 656, 579 and 568 violations, about
+  ten minutes an iteration on 7 threads, after its global routing converged
+  at a 10% derating (run final-3). The keep-out closes M1 to M6 over 15 of
+  its 40.5 um, and the A SRAM pair's traffic crosses that cut (route-1). Where
+  the last violations lie has not been read, since the router writes its
+  report only when it ends.
+- The top's global routing still overflows: 16,571 after three iterations on
+  the placed database (19,952 after the clock tree), all horizontal over the
+  partitions' west ends, where
+  the top's logic (about 2,600 um2 with its buffers, in a 12 um west column)
+  meets the partitions, which leave the top no horizontal layer (run
+  final-3). The top was built on the stager's views from its clock tree
+  stage and the quadrant's from final-3.
 - Flat timing, the clock table and the scan shift simulation of the stager
   and the top wait for their final netlists. The scripts ran on stand-in
-  netlists and the scan shift simulation passed on the quadrant's final
+  netlists, and the scan shift simulation passed on the quadrant's final
   netlist.
-- The quadrant's static drop on VSS is 0.573% against 0.5% at a bank's clock
-  buffer on its 2.7 um grid (VDD passes; 1.47% on the old 5.4 um grid). The
-  stager still has the 5.4 um grid.
-- The stager's own clock insertion is about 300 ps (budget 280 ps), so its
-  pin is clocked about 150 ps before the quadrants' pins instead of within
-  10 ps of them (`signoff/pending`, `clock_budget`).
+- The stager still has the 5.4 um grid, and its drop has not been analysed.
+- The partition pin windows rest on each partition's router keeping other
+  nets' wires out of them; nothing in the partition flow enforces that, and a
+  conflict would show only in the top's sign-off DRC.
+- The stager's own clock insertion is 301 ps (budget 280 ps), so the top
+  clocks its pin 153 to 171 ps before the quadrants' pins instead of within
+  10 ps of them (`signoff/pending`, `clock_budget`, run final-3). The quadrant's own
+  insertion is about 200 ps, below its 280 ps budget, and the top makes up
+  the difference ahead of the quadrants' pins.
 - Four mutants of the general draw and three of the control draw survive,
   within both bars (see the previous records); three lost resets are not
   analysed.
-- The top's logic (2,382 um2) does not fit the 12 um west column and spills
-  into the channels. The quadrant's pins are on M3 only.
+- The top's logic (about 2,600 um2 with its buffers) does not fit the 12 um
+  west column and spills along the channels. The quadrant's pins are on M3
+  only.
 - Hand-off views (`make handoff`) have not been built from a final top.
 
 ## Using the repository
