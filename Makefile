@@ -29,6 +29,7 @@ help:
 	@echo "make route-LEVEL      global and detailed routing for one level"
 	@echo "make final-LEVEL      final database, netlist, parasitics and GDS for one level"
 	@echo "make views-LEVEL      a partition's LEF and timing views (one corner a session)"
+	@echo "make pin-access-cases the pin access check on a bad abstract, which must fail"
 	@echo "make signoff-LEVEL    signoff run in full on one routed level"
 	@echo "make scan-shift       scan shift simulation through every chain of every level"
 	@echo "make flat-timing      flat timing across the levels, both modes, SS and FF"

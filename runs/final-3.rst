@@ -66,10 +66,12 @@ then goes on falling, at ten to thirty minutes an iteration:
    [INFO DRT-0199]   Number of violations = 656.
    [INFO DRT-0199]   Number of violations = 579.
    [INFO DRT-0199]   Number of violations = 568.
+   [INFO DRT-0199]   Number of violations = 534.
+   [INFO DRT-0199]   Number of violations = 472.
 
-The fall slows to a few violations an iteration from the eighth on. The router writes its
+The fall slows to tens of violations an iteration from the eighth on. The router writes its
 violation report only when it ends, so where the last ones lie was not read; the run was
-stopped in its tenth iteration to commit this state, so the stager has no routed database, no
+stopped in its twelfth iteration to commit this state, so the stager has no routed database, no
 GDS and no sign-off run. The earlier diagnosis stands (route-1): the keep-out closes M1 to M6
 over 15 of the stager's 40.5 um, and the A pair's traffic to the L2 read port and the east
 quadrants crosses that cut, at 51% to 56% use of M2 and M4 over the whole stager. A next run
@@ -100,7 +102,11 @@ found on the top's own databases or on a probe, and each fixed before the next s
    and a net on each pin reproduced the stop; with windows of two pitches on the pin's layer
    and the layer above, all 2,346 of its signal pins and all 329 of the quadrant's are
    reached. That probe is now ``scripts/pin_access.tcl``, run by ``make views-LEVEL``, and
-   ``make pin-access-cases`` fails it on windows of one pitch.
+   ``make pin-access-cases`` fails it on windows of one pitch. The windows rest on the
+   partition's router keeping other nets out of them. A one-off reading of the quadrant's
+   final DEF (a script outside the repository) found no wire segment of another net inside
+   its 329 windows on M3 and M4; it read the segments' centre lines only, not vias or wire
+   ends, and the stager has no final layout to read.
 3. The guides showed the L2 read bus and the other vertical nets on M3 and M5 over the
    quadrants, and hardly any M7 (9% used). A probe with one quadrant's abstract and forty nets
    from the north to the south edge routed them round the quadrant. With the abstract's M6

@@ -271,12 +271,12 @@ from place-4 on it is the commit of the flow that ran.
    * - final-3
      - 9f28076
      - ``mxu_stager``
-     - detailed route, stopped in iteration 10
+     - detailed route, stopped in iteration 12
      - 
      - 
      - 
      - 0
-     - 568 after 9 iterations
+     - 472 after 11 iterations
      - 
      - final-3
    * - final-3

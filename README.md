@@ -23,8 +23,8 @@ a failing test. Every level has its clock tree and scan chains. Only
 The quadrant is signed off: routed to GDS, `make signoff-mxu_quadrant` gives
 `SIGNOFF PASS` with all 27 checks (run final-3, flow of commit 68cc29f), and
 the scan shift simulation passes through its final netlist. The stager's
-detailed routing came down to 568 violations in nine iterations and was
-stopped in its tenth to commit this state. The top's global routing overflow
+detailed routing came down to 472 violations in eleven iterations and was
+stopped in its twelfth to commit this state. The top's global routing overflow
 fell from 112,262 to 16,571 (three iterations on the placed database; 19,952
 after the clock tree), once the partitions' abstracts were opened at their
 pins and stopped at M5 and the top's logic was placed more densely. The
@@ -91,8 +91,8 @@ commits named in each run record in `runs/`.
 ### Open
 
 - The stager's detailed routing does not converge in the time of a session:
-  18,852, 5,436, 4,488, 1,241, 922, 788, 656, 579 and 568 violations, about
-  ten minutes an iteration on 7 threads, after its global routing converged
+  18,852, 5,436, 4,488, 1,241, 922, 788, 656, 579, 568, 534 and 472
+  violations, ten to thirty minutes an iteration on 7 threads, after its global routing converged
   at a 10% derating (run final-3). The keep-out closes M1 to M6 over 15 of
   its 40.5 um, and the A SRAM pair's traffic crosses that cut (route-1). Where
   the last violations lie has not been read, since the router writes its
@@ -144,6 +144,8 @@ for the protocol models only, the Debian package `rumur`.
 | `make early` | `signoff run --early` on every level |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make final-LEVEL` | the flow to GDS for one level, with clock tree, scan stitching and routing |
+| `make views-LEVEL` | a partition's timing views (one corner a session) and its abstract for the top, checked for pin access |
+| `make pin-access-cases` | the pin access check on an abstract with one-pitch windows, which must fail |
 | `make signoff-LEVEL` | `signoff run` in full on one routed level, recorded in `runs/signoff.csv` |
 | `make scan-shift` | scan shift simulation through every chain of every level |
 | `make flat-timing` | flat timing of all three levels' final netlists, both modes, SS and FF |
