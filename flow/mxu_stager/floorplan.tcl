@@ -17,26 +17,16 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 puts "stager keep-out: $keepout um, placement and M1 to M6 routing blockage"
 
-# Cut the rows that cross the keep-out, so that no tap, end cap or rail is
-# left inside it
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-    continue
-  }
-  set site [$row getSite]
-  set pitch [$site getWidth]
-  lassign [$row getOrigin] origin_x origin_y
-  set orient [$row getOrient]
-  set name [$row getName]
-  set count [$row getSiteCount]
-  set west [expr {($x0 - $origin_x) / $pitch}]
-  set east [expr {($x1 - $origin_x + $pitch - 1) / $pitch}]
-  odb::dbRow_destroy $row
-  if {$west > 0} {
-    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $pitch
-  }
-  if {$east < $count} {
-    odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east * $pitch}] $origin_y $orient HORIZONTAL [expr {$count - $east}] $pitch
-  }
+# Cut the rows over the keep-out and over the stager's whole height above it, 1 um wider on
+# each side (MXU_KEEPOUT_ROWS), so that no tap, end cap or rail is left inside the keep-out and
+# the 25 um above it is a routing channel without cells. Every net between the stager's west
+# and east parts crosses there on M2, M4 and M6. With rows above the keep-out, its cells' pins
+# and rails took those tracks, and detailed routing stopped at 472 violations after eleven
+# iterations, all of them within 8 um of the keep-out's north corners (run final-3).
+lassign [lmap value $::env(MXU_KEEPOUT_ROWS) {ord::microns_to_dbu $value}] cut_x0 cut_y0 cut_x1 cut_y1
+if {$cut_x0 > $x0 || $cut_y0 > $y0 || $cut_x1 < $x1 || $cut_y1 < $y1} {
+  error "stager floorplan: MXU_KEEPOUT_ROWS $::env(MXU_KEEPOUT_ROWS) does not cover the keep-out $keepout"
 }
+source flow/common/rows.tcl
+set cut [cut_rows_in_box $block $cut_x0 $cut_y0 $cut_x1 $cut_y1]
+puts "stager keep-out: $cut rows cut over $::env(MXU_KEEPOUT_ROWS) um"
