@@ -1,12 +1,20 @@
-# The top's M6 cover over the partitions
+# The top's M6 cover over the stager
 #
-# Each partition owns M1 to M6, but its abstract closes only M1 to M5 (flow/mxu/abstract.tcl):
-# global routing treats a block's obstruction on its highest closed layer as closing the layer
-# above as well, and with M6 in the abstract it found no M7 over the partitions, the top's only
-# layer there. The top closes M6 over each partition with routing obstructions of its own
-# instead, with the same windows at the partition's M6 signal pins as the abstract gives its
-# other pin layers. It runs after the power grid, whose vias land on the partitions' M6 supply
-# pins.
+# Each partition owns the layers it routes on: the quadrant M1 to M5, the stager M1 to M6
+# (the requirements' Outline item; see doc/floorplan.rst, Routing layers). Both have their
+# supply pins on M6. The abstracts close only M1 to M5 (flow/mxu/abstract.tcl): global routing
+# treats a block's obstruction on its highest closed layer as closing the layer above as well,
+# and with M6 in the abstract it found no M7 over the partitions. The top therefore closes M6
+# over the stager with routing obstructions of its own, with the same windows at the stager's
+# M6 signal pins as the abstract gives its other pin layers. Over a quadrant M6 holds only the
+# quadrant's supply pins, which the LEF keeps as pins, so the top routes east-west on M6
+# between them: with M6 closed there too, the top's only layer over a quadrant was M7, which
+# runs north and south, and global routing overflowed by 19,952 on the top's clock tree
+# database, against 8,628 with M6 open over the quadrants (run final-4). It runs after the
+# power grid, whose vias land on the partitions' M6 supply pins.
+
+# Partitions that route on M6
+set ::partition_m6_masters {mxu_stager}
 
 source flow/common/windows.tcl
 
@@ -16,7 +24,8 @@ proc partition_m6_cover {block} {
     set margin [expr {2 * [$m6 getPitch]}]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} {
+        if {[[$inst getMaster] getType] ne "BLOCK"
+            || [[$inst getMaster] getName] ni $::partition_m6_masters} {
             continue
         }
         set box [$inst getBBox]
