@@ -58,6 +58,8 @@ export MXU_WEST_COLUMN = 12
 export MXU_NORTH_STRIP = 4
 export MXU_EAST_STRIP = 4
 export MXU_CHANNEL = 6
+# Parts of the channels beside the stager without rows, x from and to in um (flow/mxu/macro_place.tcl)
+export MXU_CHANNEL_ROUTE_ONLY = 95 175
 export MXU_MAX_CHANNEL = 12
 
 # Keep-out, x1 y1 x2 y2 in the stager's own frame

@@ -14,12 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps of the top regions
 # M5 and M6 straps stop where a partition closes the layer, so they remain only in the column,
-# the channels and the strips. Their pitch leaves at least one pair in a 4 um strip.
+# the channels and the strips. The M5 pitch leaves at least one pair in a 4 um strip. M6 runs
+# east-west, the direction that the top lacks: at 3.24 um its pairs took a fifth of M6 in the
+# column and the channels. At 6.48 um from an offset of 0.513 um a pair still falls in the
+# south margin (0.51 um), both channels (65.31 and 110.67 um) and the north strip (175.47 um),
+# and a three-iteration global route of the placed top overflowed by 3,910 instead of 4,898
+# (run final-4).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 3.24 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
