@@ -26,10 +26,18 @@ set south_y [expr {$stager_y - $channel - $quadrant_height}]
 set west_x [expr {$::env(MXU_WEST_COLUMN) - 0.144}]
 set east_x [expr {$west_x + $quadrant_width + $channel}]
 
+# The stager goes one step further west
+# Global routing joins a pin to the routing cell that holds the pin's centre. At 11.952 um the
+# stager's 180 west pins lay in cells that the stager covers from 11.97 um, and each cost one
+# unit of overflow that no iteration removed: 170 were left after 60 iterations. One step west
+# puts them in the cells from 11.40 um, which open onto the column, and the same global route
+# converged in 30 iterations (run final-4).
+set stager_x [expr {$west_x - 0.144}]
+
 # Mirror each quadrant so that its pin edge faces the stager
 place_macro -macro_name u_quadrant0 -location "$west_x $north_y" -orientation R0
 place_macro -macro_name u_quadrant1 -location "$east_x $north_y" -orientation MY
-place_macro -macro_name u_stager -location "$west_x $stager_y" -orientation R0
+place_macro -macro_name u_stager -location "$stager_x $stager_y" -orientation R0
 place_macro -macro_name u_quadrant2 -location "$west_x $south_y" -orientation MX
 place_macro -macro_name u_quadrant3 -location "$east_x $south_y" -orientation R180
 foreach name {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3 u_stager} {
