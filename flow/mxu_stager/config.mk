@@ -32,6 +32,8 @@ export CORE_AREA = 1.08 0.54 247.914 39.96
 export MXU_KEEPOUT = 79.5 0 94.5 15
 # No rows over the keep-out and the routing channel above it
 export MXU_KEEPOUT_ROWS = 78.5 0 95.5 40.5
+# No rows beside the keep-out's north-west corner
+export MXU_CORNER_ROWS = 72.5 8 78.5 20
 export FOOTPRINT_TCL = flow/mxu_stager/pins.tcl
 export POST_FLOORPLAN_TCL = flow/mxu_stager/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/mxu_stager/macros.tcl

@@ -30,3 +30,12 @@ if {$cut_x0 > $x0 || $cut_y0 > $y0 || $cut_x1 < $x1 || $cut_y1 < $y1} {
 source flow/common/rows.tcl
 set cut [cut_rows_in_box $block $cut_x0 $cut_y0 $cut_x1 $cut_y1]
 puts "stager keep-out: $cut rows cut over $::env(MXU_KEEPOUT_ROWS) um"
+
+# Cut the rows beside the keep-out's north-west corner
+# The u_quadrant2 slice pins end 1.3 um west of the keep-out, and their wires turn north and
+# then east round its corner. With rows there at 60% to 87% density, 289 of the 349
+# violations after five detailed routing iterations lay in x 73 to 80 um, y 12 to 16 um
+# (run final-4).
+lassign [lmap value $::env(MXU_CORNER_ROWS) {ord::microns_to_dbu $value}] corner_x0 corner_y0 corner_x1 corner_y1
+set cut [cut_rows_in_box $block $corner_x0 $corner_y0 $corner_x1 $corner_y1]
+puts "stager keep-out: $cut rows cut over $::env(MXU_CORNER_ROWS) um"
