@@ -143,10 +143,11 @@ of 6 um. The rotation of the B lanes moves each ``bc_b`` wire of ``u_quadrant1``
 7.3 um). The channel between the two quadrants of a row carries clock, reset, scan and
 ``cg_override`` from the west column to the east quadrants' windows.
 
-The top routes to M7, and both partitions own M1 to M6 over their whole outline (signals
-and supply pins; their abstracts close M1 to M5 and the top closes M6, see Routing layers below),
-so over a partition the top has only M7, which runs north and south. Every
-east-west top route therefore runs in a channel or a strip. The L2 read bus (628 pins) drops
+The top routes to M7. The stager owns M1 to M6 over its whole outline and the quadrant M1
+to M5, with its supply pins on M6 (see Routing layers below). Over the stager the top has
+only M7, which runs north and south, and over a quadrant M6 as well, between the quadrant's
+supply pins. East-west top routes therefore run in a channel, a strip or on M6 over a
+quadrant. The L2 read bus (628 pins) drops
 from the north strip on M7 over the northern quadrants and turns into the stager's read
 window in the channel. The L2 write bus (626 pins) leaves the stager's east edge and reaches
 the east pins across the 4 um east strip.
@@ -158,6 +159,14 @@ Placement of the partitions
 outlines from their abstracts, and places them with ``place_macro``. ``place_macro`` moves each
 partition up to one track-grid step (0.144 um) east or north so that its pins land on the
 top's tracks, so the script asks for a place one step west of the column's edge.
+
+The stager is asked for one step further west, and lands at x 11.808 um. Global routing joins
+a pin to the routing cell (0.57 um square, from the origin) that holds the pin's centre. At
+11.952 um the stager's 180 west pins lay in the cells from 11.97 um, which the stager covers,
+so each pin cost one unit of overflow on M4 or M6 that no iteration removed: the top's global
+route ended with 170 after 60 iterations. At 11.808 um their cells start at 11.40 um and open
+onto the column, and the same route converged in 30 iterations (run final-4). The quadrants'
+and the stager's other pin edges already had their pins' cells open onto a channel.
 
 A mirrored quadrant keeps its pins on track only if they use a single vertical layer. The
 platform's M3 tracks lie at 0.009 + 0.036 k um and its M5 tracks at 0.012 + 0.048 k um from the
@@ -247,6 +256,23 @@ straps. Placed in the die it lies at about x 91.5 to 106.5 um and y 67.4 to 82.4
   stager's broadcast to ``u_quadrant2`` and its clock tree bend around it,
 * inside a partition that is placed once, so it costs area in the stager only.
 
+The stager has no rows over the keep-out nor over the 25 um of its height above it, from x
+78.5 to 95.5 um (``MXU_KEEPOUT_ROWS``): that column is a routing channel without cells. Every
+net between the stager's west part (the A pair, the west quadrants' windows, the sequencer
+pins) and its east part (the L2 read window, the store slice, the B pair, the east windows)
+crosses it, 736 nets on the clock tree database of run final-3, and they have only the
+horizontal layers of those 25 um. In run final-3 that column still had rows at 51% density,
+and detailed routing stopped at 472 violations after eleven iterations, every one of them
+within 8 um of the keep-out's north corners (run final-4 has the reading of its report). The
+cut costs 146 rows of 17 um, about 670 um2 of rows.
+
+The ``u_quadrant2`` slice pins on the south edge end at x 78.2 um, 1.3 um short of the
+keep-out, and their wires turn north and then east round its north-west corner. The rows from
+x 72.5 to 78.5 um and y 8 to 20 um are cut as well (``MXU_CORNER_ROWS``, 46 rows, about
+70 um2): with rows there at 60% to 87% density, 289 of the 349 violations after five detailed
+routing iterations lay beside that corner, and without them 10 of 71 (run final-4). The
+stager's utilization, over its whole core, is 46.0% after placement.
+
 Power grid
 ----------
 
@@ -266,7 +292,7 @@ partitions' supply pins, which both partitions put on M6.
      - pairs of 0.12 um at a 2.16 um pitch
      - top regions (cut where a partition closes M5)
    * - M6
-     - pairs of 0.288 um at a 3.24 um pitch
+     - pairs of 0.288 um at a 6.48 um pitch
      - top regions
    * - M8
      - pairs of 1.6 um at a 16 um pitch
@@ -275,7 +301,31 @@ partitions' supply pins, which both partitions put on M6.
      - pairs of 1.6 um at a 16 um pitch
      - whole die, the top's supply pins
 
-The M5 and M6 pitches leave at least one pair of each supply in a 4 um strip. The M9 straps
+Each partition has a grid of its own, with its supply pins on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - M5
+     - M6
+   * - ``mxu_quadrant``
+     - pairs of 0.216 um at 2.7 um, offset 1.9 um
+     - pairs of 0.544 um at 2.7 um
+   * - ``mxu_stager``
+     - pairs of 0.216 um at 1.8 um, offset 0.3 um
+     - pairs of 0.288 um at 5.4 um
+
+The stager's M6 straps stay at 5.4 um because M6 carries its east-west signals. A drop
+analysis of the clock tree databases at one activity (0.2 on every net and input, typical
+libraries, ``analyze_power_grid`` with the M6 straps as sources) read 0.27% on the quadrant,
+whose sign-off run read 0.368% (run final-3), and on the stager 1.26% with M5 pairs of 0.12 um
+at 5.4 um, 0.57% at 2.7 um, 0.42% with 0.216 um at 2.7 um, 0.31% at 2.16 um and 0.24% at
+1.8 um (run final-4). These are estimates at an assumed activity; the sign-off run's figure,
+from the workload, is the one that counts, and it read 0.331% on the routed stager (run
+final-4).
+
+The top's M5 and M6 pitches leave at least one pair of each supply in a 4 um strip. The M9 straps
 cross the partitions' M6 pins and drop onto them, and the M8 straps tie the M9 straps together
 over each partition. M8 stays out of the top regions: over an M6 strap it would block the stack
 from M6 to M9, and pdngen then stops with PDN-0179. Every stack through V6 to V8 has a cut
@@ -304,7 +354,13 @@ Routing layers
      - M1, M2, M5, M6 in top regions, M8, M9
 
 The top's abstracts of the partitions close M1 to M5 over the whole outline, except a window
-at each signal pin, and the top closes M6 over each partition itself.
+at each signal pin, and the top closes M6 over the stager itself. Over a quadrant, which
+routes only to M5, M6 holds nothing but the quadrant's supply pins, and the top routes on M6
+between them. With M6 closed over the quadrants as well, the top's only layer over them was
+M7, which runs north and south, so every east-west wire of the top's logic had to run in the
+column, a channel or a strip: a three-iteration global route of the top's clock tree database
+overflowed by 19,952, 17,747 of it on M6 (run final-3). With M6 open over the quadrants the
+same route read 8,628 (run final-4).
 ``write_abstract_lef -bloat_occupied_layers`` closes only the layers that hold a shape, and a
 floorplan database has none on M4 yet, so ``flow/mxu/abstract.tcl`` adds an obstruction on
 each layer first. The LEF that this writes covers each layer with one rectangle, over the pins
@@ -325,7 +381,8 @@ partition's edge (run final-2). Three causes came out one after the other (run f
   the quadrant, and straight over it on M7 once the abstract stopped at M5 and a routing
   obstruction of the block's own closed M6. The abstract therefore stops at M5, and
   ``flow/mxu/partition_m6.tcl`` (after the power grid, whose vias land on the partitions' M6
-  supply pins) closes M6 over each partition with the same windows at its M6 signal pins.
+  supply pins) closes M6 over the stager, the partition that routes on it, with the same
+  windows at its M6 signal pins.
 
 The supply pins on M6 stay in the LEF as pins, and the top reaches them by vias from M7. The
 LEF goes to ``build/flow/mxu/abstract/``.

@@ -312,3 +312,58 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - 
      - final-3
+   * - final-4
+     - 68cc29f
+     - ``mxu_quadrant``
+     - GDS, sign-off PASS, 27 of 27 (empty build)
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-4
+   * - final-4
+     - 3f20a67
+     - ``mxu_stager``
+     - detailed route, stopped in iteration 12
+     - +0.19
+     - 
+     - +5.99
+     - 0
+     - 269 after 11 iterations
+     - 
+     - final-4
+   * - final-4
+     - 48765b4
+     - ``mxu_stager``
+     - GDS, sign-off FAIL, 22 passed, 5 failed (in ``signoff/pending``)
+     - -39.7
+     - -0.27
+     - -3.1
+     - 0
+     - 0 after 17 iterations
+     - 3,832.3
+     - final-4
+   * - final-4
+     - e44ff20
+     - ``mxu``
+     - global route (flow, 60 iterations), views from clock tree stage
+     - +3.3
+     - 
+     - +9.6
+     - 170
+     - 
+     - 
+     - final-4
+   * - final-4
+     - fd362f4
+     - ``mxu``
+     - global route (flow, 30 iterations); incremental route after repair stopped
+     - +0.03
+     - 
+     - +10.1
+     - 0
+     - 
+     - 
+     - final-4

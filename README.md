@@ -21,34 +21,39 @@ a failing test. Every level has its clock tree and scan chains. Only
 `signoff/pending` with its figure.
 
 The quadrant is signed off: routed to GDS, `make signoff-mxu_quadrant` gives
-`SIGNOFF PASS` with all 27 checks (run final-3, flow of commit 68cc29f), and
-the scan shift simulation passes through its final netlist. The stager's
-detailed routing came down to 472 violations in eleven iterations and was
-stopped in its twelfth to commit this state. The top's global routing overflow
-fell from 112,262 to 16,571 (three iterations on the placed database; 19,952
-after the clock tree), once the partitions' abstracts were opened at their
-pins and stopped at M5 and the top's logic was placed more densely. The
-flow's own global route of the top ran its 30 iterations without converging
-on the sparser placement, and was stopped while iterating on the denser one
-(run final-3). So the stager and the top have no GDS, no full sign-off run,
-no merged GDS and no flat timing yet (see Open). Figures come from the
+`SIGNOFF PASS` with all 27 checks (run final-3, flow of commit 68cc29f,
+repeated to the last figure from an empty build in final-4), and the scan
+shift simulation passes through its final netlist. The stager now has a
+cell-free routing channel over its keep-out, no rows beside the keep-out's
+north-west corner and a denser M5 grid (run final-4). It routed to 0 violations in seventeen
+iterations, and its first full sign-off run passes routing, DRC, LVS,
+equivalence, gate-level simulation and a static drop of 0.331%, and fails on
+setup (-39.7 ps), hold (-3.1 ps), slew, clock slew, structure and register
+checks, each in `signoff/pending` (run final-4). Its scan shift simulation
+passes through its final netlist. The top's
+global routing converges (0 overflow in 30 iterations, on the partitions'
+views from their clock tree stage) since the stager moved one track step
+west, but the incremental route after the flow's repair stopped on congestion
+(run final-4). So the stager is routed to GDS but not signed off, and the
+top has no GDS, no sign-off run, no merged GDS and no flat timing yet (see
+Open). Figures come from the
 commits named in each run record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager -15.6 ps and top +2.1 ps after their clock trees, on placement parasitics | final-3 |
+| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager routed: setup -39.7 ps, hold -3.1 ps (misses, in `signoff/pending`); top +0.03 ps after its clock tree, on placement parasitics | final-3, final-4 |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
-| Utilization | quadrant 52%, stager 46% | 53.4% (routed), stager 49.4% (clock tree) | final-3, cts-2 |
+| Utilization | quadrant 52%, stager 46% | 53.4% (routed), stager 46% (placed) and 48% (clock tree) | final-3, final-4 |
 | Top channels | at most 12 um | 6 um, west column 12 um | floorplan check |
 | Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | floorplan check |
 | SLVT share | at most 32% of cells | quadrant 25.0% (routed), stager 16.0% (clock tree) | final-3, cts-2 |
 | Hold buffers | under 8% of cell area | quadrant 1.22% (routed), stager 3.51% (clock tree) | final-3, cts-2 |
 | Banks' clock | 30 ps ahead of the flops at SS | quadrant 41 ps, stager 28 ps ahead | cts-2 |
-| Partition clock pins | 180 ps from the root, within 10 ps | quadrants 318 to 336 ps, stager 165 ps (stager's view from its clock tree stage) | final-3 |
-| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368% (0.573% on VSS before the straps moved, 1.47% on the 5.4 um grid of final-1) | final-3 |
-| Power, workload | | quadrant 27.6 mW | final-3 |
+| Partition clock pins | 180 ps from the root, within 10 ps | quadrants 321 to 342 ps, stager 166 ps (views from the partitions' clock tree stage) | final-4 |
+| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368% (0.573% on VSS before the straps moved, 1.47% on the 5.4 um grid of final-1); stager 0.331% | final-3, final-4 |
+| Power, workload | | quadrant 27.6 mW, stager 43.0 mW | final-3, final-4 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | CI |
 | Skew, insertion delay, flat | 100 ps, 600 ps | not measured (no routed top) | |
@@ -80,6 +85,12 @@ commits named in each run record in `runs/`.
   stand-in whose skew already broke the limit.
 - The quadrant: `SIGNOFF PASS`, 27 checks, after its M5 straps moved so that
   the rails beside the banks keep their vias (run final-3).
+- The stager's detailed routing: 0 violations after seventeen iterations,
+  once the rows over the keep-out, the 25 um above it and beside its
+  north-west corner were cut (run final-4).
+- The top's global routing converges, with M6 open over the quadrants, the
+  middle of the channels beside the stager free of rows and the stager one
+  track step west (run final-4).
 - The partitions' abstracts for the top open windows at every signal pin, stop
   at M5 and leave M6 to the top's own cover, and `make views-LEVEL` checks each
   for pin access (`scripts/pin_access.tcl`, bad case `make pin-access-cases`).
@@ -90,25 +101,32 @@ commits named in each run record in `runs/`.
 
 ### Open
 
-- The stager's detailed routing does not converge in the time of a session:
-  18,852, 5,436, 4,488, 1,241, 922, 788, 656, 579, 568, 534 and 472
-  violations, ten to thirty minutes an iteration on 7 threads, after its global routing converged
-  at a 10% derating (run final-3). The keep-out closes M1 to M6 over 15 of
-  its 40.5 um, and the A SRAM pair's traffic crosses that cut (route-1). Where
-  the last violations lie has not been read, since the router writes its
-  report only when it ends.
-- The top's global routing still overflows: 16,571 after three iterations on
-  the placed database (19,952 after the clock tree), all horizontal over the
-  partitions' west ends, where
-  the top's logic (about 2,600 um2 with its buffers, in a 12 um west column)
-  meets the partitions, which leave the top no horizontal layer (run
-  final-3). The top was built on the stager's views from its clock tree
-  stage and the quadrant's from final-3.
-- Flat timing, the clock table and the scan shift simulation of the stager
-  and the top wait for their final netlists. The scripts ran on stand-in
-  netlists, and the scan shift simulation passed on the quadrant's final
-  netlist.
-- The stager still has the 5.4 um grid, and its drop has not been analysed.
+- The stager is routed but not signed off: setup -39.7 ps at SS (18
+  endpoints on `u_quadrant2`'s slice paths beside the keep-out) and -35.3 ps
+  on outputs, hold -3.1 ps at FF on one SRAM read address, 97 pins over the
+  slew limit, four scan inputs without a port buffer, clock slew of 124.6 ps
+  on 24 clock pins at TT, 10 constant outputs and 10 unread inputs not yet
+  listed with reasons, and 113 registers whose next states differ from the
+  RTL while equivalence with the synthesised netlist holds (run final-4, all
+  in `signoff/pending`). None of these has been analysed, and the routed
+  stager has had no ECO. Its detailed routing takes 1 hour 49 minutes on 7
+  threads.
+- The top's global routing converges, but the flow's incremental route after
+  its repair (202 buffers for 99 slew and 2 capacitance violations, cells
+  moved up to 65.9 um by legalization) stopped on congestion, and the router
+  took the clock rule off the trunk net `clknet_1_1_0_core_clk` to converge
+  (run final-4). With `-allow_congestion` given by hand, repair on
+  global-route parasitics started from -204.5 ps of setup slack and left
+  -62.5 ps on the L2 read bus into the stager, with 401 hold misses it could
+  not repair, and detailed routing began at 18,385 violations. The top was built on both partitions' views from
+  their clock tree stage; its last run on final views is still to come.
+- Flat timing, the clock table and the scan shift simulation of the top wait
+  for its final netlist. Flat timing and the clock table ran only on stand-in
+  netlists; the scan shift simulation passed on the quadrant's and the
+  stager's final netlists.
+- The stager's denser M5 straps (0.216 um every 1.8 um, for a drop of
+  0.331% at sign-off) start its detailed routing at 22,770 violations
+  instead of 18,852 (run final-4).
 - The partition pin windows rest on each partition's router keeping other
   nets' wires out of them; nothing in the partition flow enforces that, and a
   conflict would show only in the top's sign-off DRC.
@@ -153,6 +171,8 @@ for the protocol models only, the Debian package `rumur`.
 | `make level-reports` | hold buffer area, SLVT share, utilization and channel widths |
 | `make handoff` | the top's GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's scripts (hours) |
+| `GRT_DB=DB openroad -exit scripts/grt_probe.tcl` | a short global route of a database with the top's layer settings, to compare floorplans (not a sign-off figure) |
+| `DROP_DB=DB DROP_SDC=SDC openroad -exit scripts/drop_probe.tcl` | a static drop estimate of a database at an assumed activity of 0.2 (not a sign-off figure) |
 
 Every flow stage saves its database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `build/` may be a link to a
