@@ -200,8 +200,14 @@ none in its table, and this time the incremental route after repair_design passe
 of timing on global-route parasitics then started from a worst setup slack of -204.5 ps over
 152 endpoints and left -62.5 ps, at ``u_stager/l2r_rsp_data[364]`` (the L2 read bus from the
 north pins down to the stager); it found 401 hold misses and could not repair them within its
-10 ps margin. Detailed routing began at 18,385 violations and was at 6,839 after its second
-iteration when this state was committed; the top has no routed database.
+10 ps margin. Detailed routing on 7 threads then went:
+
+.. code-block:: text
+
+   18385  6839  5570  1330  686  386  220  198  169  154
+
+and was still running in its eleventh iteration, about an hour in, when this state was
+committed; the top has no routed database.
 
 So the top's next step is timing as much as routing: its setup slack fell from +0.03 ps after
 the tree to -204.5 ps on global-route parasitics (worst endpoint at first

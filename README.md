@@ -118,7 +118,8 @@ commits named in each run record in `runs/`.
   (run final-4). With `-allow_congestion` given by hand, repair on
   global-route parasitics started from -204.5 ps of setup slack and left
   -62.5 ps on the L2 read bus into the stager, with 401 hold misses it could
-  not repair, and detailed routing began at 18,385 violations. The top was built on both partitions' views from
+  not repair, and detailed routing fell from 18,385 violations to 154 in ten
+  iterations before the run was stopped. The top was built on both partitions' views from
   their clock tree stage; its last run on final views is still to come.
 - Flat timing, the clock table and the scan shift simulation of the top wait
   for its final netlist. Flat timing and the clock table ran only on stand-in
