@@ -35,7 +35,9 @@ flow_steps.floorplan := do-floorplan
 flow_steps.place := do-place
 flow_steps.cts := do-cts
 flow_steps.route := do-route
-flow_steps.final := do-finish do-gds
+# A level with MXU_ECO_TCL repairs its routed database between the fill and the final report
+flow_steps.final = $(if $(MXU_ECO_TCL),do-6_1_fill do-6_1_fill.sdc run RUN_SCRIPT=$(MXU_ECO_TCL) RUN_LOG_NAME_STEM=6_1_eco \
+	do-6_final.sdc do-6_report elapsed,do-finish) do-gds
 flow_steps.check := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow_result.synth := 1_synth.odb
@@ -253,8 +255,10 @@ flow_stage_variables := $(sort \
 		listing && /^    - / { staged[name] = 1; stage = $$2; if (index(wanted, " " stage " ")) keep[name] = 1 } \
 		END { for (name in staged) if (!staged[name] || keep[name]) print name }' $(flow_yaml)) \
 	$(filter-out FLOW_HOME FLOW_LEVELS FLOW_BUILD FLOW_CORES FLOW_DONT_USE FLOW_ABSTRACT_FROM FLOW_SIGNOFF,$(filter FLOW_%,$(.VARIABLES))) \
-	$(if $(filter-out synth,$(flow_stage)),CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES $(filter MXU_%,$(.VARIABLES))))
+	$(if $(filter-out synth,$(flow_stage)),CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
+		$(filter-out $(if $(filter final,$(flow_stage)),,MXU_ECO_%),$(filter MXU_%,$(.VARIABLES)))))
 
+# The ECO settings count for the final stage only.
 # Hash the previous stage's stamp, the stage's variables, the files that
 # they name and the project scripts that those files source.
 define flow_hash_inputs
