@@ -92,12 +92,15 @@ export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The global route after the flow's repair may keep some overflow. With the platform's
-# settings the first global route converges (0 overflow in 30 iterations), but the 202 buffers
-# that repair_design then adds for long top nets (99 slew and 2 capacitance violations) are
-# legalized up to 65.9 um away into the crowded column, and the incremental route stopped
-# with GRT-0116 (run final-4). Detailed routing removes what is left; its violations are
-# counted in the sign-off run's routing and DRC checks.
+# No repair after global routing. With the platform's settings the first global route
+# converges (0 overflow in 30 iterations), but the 192 to 202 buffers that repair_design then
+# adds for long top nets (about 100 slew violations) are legalized up to 65.9 um away into the
+# crowded column. The incremental route after them stopped with GRT-0116 in one run and had not
+# ended after 49 minutes in the next (run final-5). The repairs move to placement instead,
+# with margins on slew and capacitance, and what remains is measured by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing stops after 30 iterations; a later run of final-4 still had 154
 # violations after ten, falling by one to a few an iteration.
