@@ -96,11 +96,14 @@ export MAX_ROUTING_LAYER = M7
 # converges (0 overflow in 30 iterations), but the 192 to 202 buffers that repair_design then
 # adds for long top nets (about 100 slew violations) are legalized up to 65.9 um away into the
 # crowded column. The incremental route after them stopped with GRT-0116 in one run and had not
-# ended after 49 minutes in the next (run final-5). The repairs move to placement instead,
-# with margins on slew and capacitance, and what remains is measured by sign-off.
+# ended after 49 minutes in the next, and slew and capacitance margins at placement left the
+# first global route at 342 overflow over the stager (run final-5). Without them it ended at
+# 332, and flow/mxu/route.tcl lets every global route of the stage keep its overflow for
+# detailed routing to clear. What remains is measured by sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
-export SLEW_MARGIN = 30
-export CAP_MARGIN = 20
+# Antenna repair after global routing reroutes without the congestion flag, which dropped the
+# routes (EST-0005 next, run final-5). The top has no diode cells, and the check found none.
+export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing stops after 30 iterations; a later run of final-4 still had 154
 # violations after ten, falling by one to a few an iteration.
