@@ -105,9 +105,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routes (EST-0005 next, run final-5). The top has no diode cells, and the check found none.
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after 30 iterations; a later run of final-4 still had 154
-# violations after ten, falling by one to a few an iteration.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after ten iterations, about an hour on 7 threads. In final-4 it fell
+# to 154 violations in ten and by one to a few an iteration after that, and in final-5 the
+# second iteration alone took 22 minutes.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Clock tree
 # The tree builder reaches the top's own flops. The hook then runs a buffered trunk to each of
