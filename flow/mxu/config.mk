@@ -111,9 +111,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # Clock tree
-# The tree builder reaches the top's own flops. The hook then runs a buffered trunk to each of
-# the five partition clock pins and balances the partitions' flops, by their views' insertion
-# delays, and the top's own flops to the latest group.
+# A BUFx24 at the clock port drives buffered trunks (flow/mxu/trunk.tcl): one to a tap among
+# each group of the top's own registers, where the tree builder builds the rest, and one to
+# each of the five partition clock pins. The hook then balances every group, the partitions'
+# flops by their views' insertion delays, to the latest one.
 export MXU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MXU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(MXU_FLOW)/cts_post.tcl

@@ -56,16 +56,8 @@ foreach inst [$block getInsts] {
 }
 
 # Run a trunk from the clock port to each partition's clock pin
-# The trunk goes along the west column, then along the channel beside the pin, with a buffer
-# every 40 um and the last one in the channel next to the pin.
-set port_net [[$block findBTerm core_clk] getNet]
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [ord::dbu_to_microns [$port_box xMax]]
-set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+# The last buffer stands in the channel 3 um off the pin (flow/mxu/trunk.tcl).
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set column_x [expr {$::env(MXU_WEST_COLUMN) / 2.0}]
-set step 40.0
 set trunks {}
 foreach entry $::mxu_partition_pins {
   lassign $entry inst original
@@ -74,8 +66,6 @@ foreach entry $::mxu_partition_pins {
   set pin_x [ord::dbu_to_microns $pin_x]
   set pin_y [ord::dbu_to_microns $pin_y]
   set box [$inst getBBox]
-
-  # Stand the last buffer 3 um off the pin's edge, outside the partition
   set end_x $pin_x
   set end_y $pin_y
   if {abs($pin_y - [ord::dbu_to_microns [$box yMin]]) < 0.5} {
@@ -87,46 +77,19 @@ foreach entry $::mxu_partition_pins {
   } else {
     set end_x [expr {$pin_x + 3.0}]
   }
-
-  # Lay the buffers out from the pin back towards the port
-  set points [list [list $end_x $end_y]]
-  set x $end_x
-  set y $end_y
-  while {abs($x - $column_x) > $step} {
-    set x [expr {$x > $column_x ? $x - $step : $x + $step}]
-    lappend points [list $x $end_y]
-  }
-  set y $end_y
-  while {abs($y - $port_y) > $step} {
-    set y [expr {$y > $port_y ? $y - $step : $y + $step}]
-    lappend points [list $column_x $y]
-  }
-
-  # Build the chain from the port
-  set net $port_net
-  set index 0
-  foreach point [lreverse $points] {
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_${name}_$index]
-    set output [odb::dbNet_create $block clock_trunk_${name}_${index}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
-    $buffer setPlacementStatus PLACED
-    set net $output
-    incr index
-  }
+  lassign [::mxu_trunk $name $end_x $end_y] head net index
   [$inst findITerm core_clk] connect $net
-  dict set trunks $inst [list [$block findNet clock_trunk_${name}_0_net] $index]
+  dict set trunks $inst [list $head $index]
   puts "cts: $name on a trunk of $index buffers"
 }
 detailed_placement
 estimate_parasitics -placement
 
 # Balance the partitions' flops and the top's own against the latest of them
-# A partition's flops switch at its pin's arrival plus its view's insertion. Delay buffers at
-# the head of each trunk, and at the head of the register tree, bring every group to the
-# latest one.
+# A partition's flops switch at its pin's arrival plus its view's insertion; the top's
+# registers count group by group, each from its tap's trunk (flow/mxu/cts_pre.tcl). Each
+# trunk's head is fed from the stage of a delay line at the root that brings its group
+# closest below the latest one, and delay buffers at the trunk's head make up the rest.
 proc ::mxu_group_arrival {kind object} {
   if {$kind eq "flops"} {
     return [lindex [::mxu_mean_arrival $object slow] 1]
@@ -134,34 +97,100 @@ proc ::mxu_group_arrival {kind object} {
   set pin [sta::find_pin [$object getName]/core_clk]
   return [expr {[lindex [::mxu_mean_arrival [list $pin] slow] 1] + [::mxu_view_insertion [[$object getMaster] getName]]}]
 }
-set target [lindex [::mxu_mean_arrival $flop_pins slow] 1]
-dict for {inst trunk} $trunks {
-  set target [expr {max($target, [::mxu_group_arrival partition $inst])}]
-}
-puts [format "cts: balancing every group to %.1f ps at slow" $target]
-
-set register_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
-    lappend register_loads $iterm
-  }
-}
-set groups [list flops $flop_pins $port_net $register_loads]
-dict for {inst trunk} $trunks {
+proc ::mxu_net_loads {net} {
   set loads {}
-  foreach iterm [[lindex $trunk 0] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  lappend groups partition $inst [lindex $trunk 0] $loads
+  return $loads
 }
+proc ::mxu_pin_arrival {pin} {
+  return [lindex [::mxu_mean_arrival [list [sta::find_pin $pin]] slow] 1]
+}
+set groups {}
+foreach tap $::mxu_taps {
+  lassign $tap name head sinks
+  lappend groups flops [lmap sink $sinks {sta::find_pin $sink}] [$block findNet $head] $name
+}
+dict for {inst trunk} $trunks {
+  lappend groups partition $inst [lindex $trunk 0] [$inst getName]
+}
+set target -1e9
+set arrivals {}
+foreach {kind object head label} $groups {
+  set arrival [::mxu_group_arrival $kind $object]
+  lappend arrivals $arrival
+  puts [format "cts: %s at %.1f ps at slow before balancing" $label $arrival]
+  set target [expr {max($target, $arrival)}]
+}
+puts [format "cts: balancing every group to %.1f ps at slow" $target]
+
+# Build the delay line until it spans the largest need
+set root_net [::mxu_clock_root]
+lassign [[$block findInst clock_root] getLocation] root_x root_y
+set root_arrival [::mxu_pin_arrival clock_root/Y]
+set need [expr {$target - 4.0 - [tcl::mathfunc::min {*}$arrivals]}]
+set stage_nets [list $root_net]
+set stage_delays [list 0.0]
+set net $root_net
+while {[lindex $stage_delays end] < $need} {
+  set index [llength $stage_nets]
+  if {$index > 60} {
+    error "cts: delay line longer than 60 stages"
+  }
+  set name clock_delay_line_$index
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$root_x + ($index % 4) * [ord::microns_to_dbu 1.0]}] [expr {$root_y + ($index / 4) * [ord::microns_to_dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  lappend stage_nets $output
+  lappend stage_delays [expr {[::mxu_pin_arrival $name/Y] - $root_arrival}]
+  set net $output
+}
+puts [format "cts: delay line of %d stages, %.1f ps at slow" [expr {[llength $stage_nets] - 1}] [lindex $stage_delays end]]
+
+# Feed each trunk from its stage
+# The groups go on in order of their need, the least first, and the line is measured again
+# before each, since every trunk head on a stage slows that stage and those after it.
+set order {}
+foreach {kind object head label} $groups arrival $arrivals {
+  lappend order [list $arrival $head $label]
+}
+foreach entry [lsort -real -decreasing -index 0 $order] {
+  lassign $entry arrival head label
+  set stage 0
+  foreach net [lrange $stage_nets 1 end] {
+    set delay [expr {[::mxu_pin_arrival [[[$net getFirstOutput] getInst] getName]/Y] - $root_arrival}]
+    if {$arrival + $delay > $target - 4.0} {
+      break
+    }
+    incr stage
+  }
+  foreach iterm [$head getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $stage_nets $stage]
+  estimate_parasitics -placement
+  puts [format "cts: %s from delay stage %d" $label $stage]
+}
+
+# Make up the rest at each trunk's head
 set count 0
-foreach {kind object net loads} $groups {
+foreach {kind object net label} $groups {
+  set loads [::mxu_net_loads $net]
   set arrival [::mxu_group_arrival $kind $object]
   while {$arrival < $target - 4.0} {
-    if {[incr count] > 200} {
-      error "cts: more than 200 delay buffers"
+    if {[incr count] > 100} {
+      error "cts: more than 100 delay buffers"
     }
     lassign [[lindex $loads 0] getAvgXY] ok x y
     set output [::mxu_split_net $net $loads $delay_master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] clock_delay_$count]
@@ -169,7 +198,6 @@ foreach {kind object net loads} $groups {
     estimate_parasitics -placement
     set arrival [::mxu_group_arrival $kind $object]
   }
-  set label [expr {$kind eq "flops" ? "top flops" : [$object getName]}]
   puts [format "cts: %s at %.1f ps" $label $arrival]
 }
 detailed_placement
