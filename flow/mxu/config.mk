@@ -92,15 +92,16 @@ export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# No repair after global routing. With the platform's settings the first global route
-# converges (0 overflow in 30 iterations), but the 192 to 202 buffers that repair_design then
-# adds for long top nets (about 100 slew violations) are legalized up to 65.9 um away into the
-# crowded column. The incremental route after them stopped with GRT-0116 in one run and had not
-# ended after 49 minutes in the next, and slew and capacitance margins at placement left the
-# first global route at 342 overflow over the stager (run final-5). Without them it ended at
-# 332, and flow/mxu/route.tcl lets every global route of the stage keep its overflow for
-# detailed routing to clear. What remains is measured by sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew and timing after global routing, and flow/mxu/route.tcl lets every
+# global route of the stage keep its overflow for detailed routing to clear. Without the
+# repair, the top stood at -263.4 ps of setup and -64.0 ps of hold on global-route parasitics
+# and at -307.2 ps after routing (run final-5, old clock tree). With the taps of the clock
+# tree and the repair, on the partitions' clock tree views: 192 buffers for 92 slew
+# violations, then -50.5 ps and -7.2 ps, and the incremental routes passed in 83 and 12 s.
+# Before the taps and before every global route kept its overflow, the incremental route after
+# repair stopped on congestion (GRT-0116) in one run and had not ended after 49 minutes in the
+# next (run final-5).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair after global routing reroutes without the congestion flag, which dropped the
 # routes (EST-0005 next, run final-5). The top has no diode cells, and the check found none.
 export SKIP_ANTENNA_REPAIR = 1
