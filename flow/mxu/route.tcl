@@ -15,6 +15,21 @@ set_global_routing_layer_adjustment M2-M6 0.15
 # Buffer the scan outputs
 source flow/common/scan_ports.tcl
 
+# Give every net that bears a port's name without being that port's net a name of its own
+# The placer buffered the scan outputs before the port buffers came, so the net from the last
+# repeater to the new port buffer kept the name scan_out[i]. The Verilog writer writes it
+# unescaped, where it reads as the port itself, and sign-off then found a loop and two drivers
+# on each scan output (run final-5).
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [[ord::get_db_block] findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename [regsub -all {[][]} [$bterm getName] _]inner
+    incr renamed
+  }
+}
+puts "route: $renamed nets renamed off their ports' names"
+
 # Let every global route of this stage keep overflow
 # The flow's last incremental route drops the congestion flag of GLOBAL_ROUTE_ARGS and stops on
 # the few cells left over the stager's west part (332 overflow in run final-5), which detailed
