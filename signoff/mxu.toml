@@ -52,6 +52,21 @@ lef = "$flow_build/mxu/abstract/mxu_stager.lef"
 gds = "$flow_build/mxu_stager/6_final.gds"
 lib = { slow = "$flow_build/mxu_stager/mxu_stager_slow.lib", typical = "$flow_build/mxu_stager/mxu_stager_typ.lib", fast = "$flow_build/mxu_stager/mxu_stager_fast.lib" }
 
+# Scan outputs
+# Placed ahead of the ring entries, so that it takes the crossings into scan_out first
+[[crossing]]
+scheme = "other"
+from = ["u_ring_station.*"]
+to = ["scan_out"]
+reason = "Some of the top's chains end on ring station registers, so in func a scan output follows a ring_clk register. scan_out carries shift data only, which is read in shift, where both clocks come from the tester (Interface page, Ports: scan_en held at 0 in func, scan_out the chains' outputs); no logic reads it in func."
+
+# Tied address bits
+[[crossing]]
+scheme = "static"
+from = ["u_stager.l2w_addr", "u_stager.l2r_req_addr"]
+to = ["l2w_addr", "l2r_req_addr"]
+reason = "The stager ties bits 4 to 0 of both addresses low, as its own sign-off lists under constant outputs: it keeps read addresses in 32-byte units, and a slice store writes one 32-byte half of a line (Interface page, Ports: l2w_addr)."
+
 # Ring crossings
 [[crossing]]
 scheme = "synchroniser"
