@@ -202,6 +202,35 @@ foreach {kind object net label} $groups {
 }
 detailed_placement
 
+# Bring the ring clock's registers to the core clock's
+# The tester drives both clocks from one source in shift, where the constraints time them
+# together (constraints/mxu.shift.sdc). The tree builder's ring tree reaches its registers in
+# about 180 ps at SS against the core groups' 510 to 530 ps, and every path from the ring
+# station into a core register then missed hold in shift, by up to 469 ps (run final-5).
+# Delay buffers at the ring tree's root close the gap.
+set ring_pins {}
+foreach pin $flop_pins {
+  if {[llength [::mxu_mean_arrival [list $pin] slow ring_clk]]} {
+    lappend ring_pins $pin
+  }
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_loads [::mxu_net_loads $ring_net]
+set ring_arrival [lindex [::mxu_mean_arrival $ring_pins slow ring_clk] 1]
+puts [format "cts: ring_clk registers (%d) at %.1f ps at slow before balancing" [llength $ring_pins] $ring_arrival]
+set ring_count 0
+while {$ring_arrival < $target - 4.0} {
+  if {[incr ring_count] > 40} {
+    error "cts: more than 40 delay buffers on ring_clk"
+  }
+  lassign [[lindex $ring_loads 0] getAvgXY] ok x y
+  set ring_net [::mxu_split_net $ring_net $ring_loads $delay_master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] ring_clock_delay_$ring_count]
+  estimate_parasitics -placement
+  set ring_arrival [lindex [::mxu_mean_arrival $ring_pins slow ring_clk] 1]
+}
+puts [format "cts: ring_clk registers at %.1f ps after %d delay buffers" $ring_arrival $ring_count]
+detailed_placement
+
 # Stitch the scan chains by clock leaf and placement
 source flow/common/scan_stitch.tcl
 detailed_placement
