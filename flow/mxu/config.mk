@@ -106,10 +106,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # routes (EST-0005 next, run final-5). The top has no diode cells, and the check found none.
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after ten iterations, about an hour on 7 threads. In final-4 it fell
-# to 154 violations in ten and by one to a few an iteration after that, and in final-5 the
-# second iteration alone took 22 minutes.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing stops after twenty iterations. In final-5 the top on the old clock tree
+# took 59 minutes on 7 threads for ten and stood at 37 violations, with iterations seven to ten
+# at one to three minutes each, and the shorts among them failed LVS.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Clock tree
 # A BUFx24 at the clock port drives buffered trunks (flow/mxu/trunk.tcl): one to a tap among
