@@ -410,6 +410,42 @@ its clock tree path, which put 1.5 ns of false slack loss on every hop of the to
 are set to zero until the partitions have a tree, so that the views have the ideal clock that
 the top has at placement.
 
+Top clock tree
+--------------
+
+The top's tree is built by its clock tree hooks (``flow/mxu/cts_pre.tcl``,
+``flow/mxu/cts_post.tcl`` and ``flow/mxu/trunk.tcl``), not by the tree builder alone:
+
+* A BUFx24 one micron inside the ``core_clk`` pin is the root. The constraints drive the pin
+  with a BUFx4, which alone could not drive the twenty-odd trunk heads along the column.
+* Each trunk runs from the root along the west column to the row of its end, then along that
+  row, with a BUFx12 every 40 um, so that its buffers stand in the column, a channel or a
+  strip. Five trunks end 3 um off the partitions' ``core_clk`` pins; the others end on taps.
+* The top's own registers are grouped where the placer left them: the column in bands of
+  44 um, the rest in cells of 40 x 20 um (19 groups on the placed top). Each group's tap is
+  the last buffer of its trunk, at the group's centroid, and the tree builder builds only
+  below the taps and on ``ring_clk`` (``-clk_nets``). Left to build the whole tree, it put the
+  branch points of its H-tree over the partitions; legalization moved them into the channels,
+  one branch ran from the south channel to the die's south edge and back, and the top's flops
+  came out at 503 to 617 ps at SS.
+* Every group is then brought to the latest one: a partition's flops count from its pin's
+  arrival plus the insertion that its slow view gives, the top's from the mean arrival at its
+  registers. A delay line of BUFx4 stages beside the root feeds each trunk from the stage that
+  leaves it just short of the latest group, the least delayed group first and the line
+  measured again before each, and BUFx4s at the trunk's head make up the rest.
+
+* The ring clock's tree is left to the tree builder, then delayed at its root to the core
+  groups' arrival, since shift times both clocks from one source. Without it every path from
+  a ring station register into a core register missed hold in shift, by up to 469 ps.
+
+On the partitions' final views (run final-5, the top of record), every group came to 493.6
+to 514.9 ps at SS against the latest group before balancing, ``u_quadrant3`` (495.4 ps, 8
+trunk buffers); the delay line had 15 stages, the top's flops reached 493.8 to 535.3 ps and
+the ring clock's 497.0 to 518.1 ps after 13 delay buffers. The latest group is set by the
+far quadrant's trunk and the stager's insertion: the partitions' pins arrive at 316.5 to
+335.3 ps (quadrants) and 182.0 ps (stager) against the budget of 180 ps within 10 ps, which
+the clock table lists.
+
 Floorplan check
 ---------------
 
@@ -473,6 +509,9 @@ unless every run reports a failed check.
 
 Current state
 -------------
+
+This section gives the placement runs that fixed the floorplan. Every level has since been
+routed to GDS on it; the routed figures are in the README and the run record final-5.
 
 All three levels have been synthesized and placed at this floorplan, through detailed
 placement with the flow's setup repair and before any clock tree. The partitions ran as

@@ -367,3 +367,58 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - 
      - final-4
+   * - final-5
+     - f162f83
+     - ``mxu_quadrant``
+     - GDS, sign-off PASS, 27 of 27 (empty build)
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-5
+   * - final-5
+     - f162f83
+     - ``mxu_stager``
+     - GDS, sign-off OPEN, 24 passed, 3 open (in ``signoff/pending``)
+     - -39.7
+     - -0.27
+     - -3.1
+     - 0
+     - 0 after 17 iterations
+     - 3,832.3
+     - final-5
+   * - final-5 (A)
+     - f162f83
+     - ``mxu``
+     - GDS on clock tree views, sign-off FAIL, 17 passed
+     - -307.2
+     - -38.38
+     - -468.6
+     - 84
+     - 37 after 10 iterations
+     - 2,474.1
+     - final-5
+   * - final-5 (C)
+     - e85296b
+     - ``mxu``
+     - GDS on clock tree views, flow's final report only
+     - -60.7
+     - -1.18
+     - -16.4
+     - 201
+     - 49 after 10 iterations
+     - 
+     - final-5
+   * - final-5 (B)
+     - 9925fda
+     - ``mxu``
+     - GDS on final views, merged, sign-off FAIL, 21 passed, 7 failed (now in ``signoff/pending``)
+     - -101.1
+     - -1.99
+     - -27.2
+     - 159
+     - 32 after 20 iterations
+     - 2,593.0
+     - final-5
