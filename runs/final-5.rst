@@ -237,8 +237,10 @@ misses fell from -468.6 ps to -27.2 ps. It failed:
   analysed.
 * ir: 2.61% on VDD and 4.46% on VSS, as in run A.
 
-Each failing check now has a row in ``signoff/pending`` with these figures; the run itself
-read the list without them, so its verdict is FAIL, and it was not run again.
+Each failing check now has a row in ``signoff/pending`` with these figures. The same run
+again with them (7 cores, 26 minutes, commit e4dc30b) gave ``SIGNOFF OPEN``: 22 passed, the
+record check among them, and routing, ir, drc, lvs, slack, clocks, electrical and levels
+open.
 
 The project's scripts on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,8 +275,7 @@ The project's scripts on the routed design
 Not run
 -------
 
-- ``make signoff`` in one piece, and a second sign-off run of the top that reads the new
-  pending rows.
+- ``make signoff`` in one piece.
 - The stager's ECO with its unchanged cells locked during legalization.
 - Any analysis of the top's static drop, its M4 and M7 DRC misses and the shorts that LVS
   finds beyond the router's.

@@ -37,11 +37,12 @@ their layouts (run final-5, run B, flow of commit 9925fda). Its clock tree
 runs buffered trunks from a root buffer at the port to taps among the top's
 own registers and to the five partition pins, and balances every group, the
 ring clock's registers too, with a delay line (Floorplan page, Top clock
-tree). Its first sign-off run gives `SIGNOFF FAIL`: structure, crossings,
+tree). Its first sign-off run gave `SIGNOFF FAIL`: structure, crossings,
 equivalence, the RTL comparison, gate-level simulation, power and 15 more
 pass, and slack, slew, clock slew, static drop, routing (32 violations left
 by detailed routing), LVS (17 groups of shorted nets) and DRC fail; their
-figures now stand in `signoff/pending`, which that run did not yet read. The
+figures now stand in `signoff/pending`, and a second run with them gives
+`SIGNOFF OPEN` (22 passed, the record check included). The
 scan shift simulation passes through the top's chains with the partitions'
 netlists, the level reports pass, and flat timing and the clock table run on
 the routed design and report their misses. Figures come from the commits
