@@ -414,7 +414,7 @@ from place-4 on it is the commit of the flow that ran.
    * - final-5 (B)
      - 9925fda
      - ``mxu``
-     - GDS on final views, merged, sign-off FAIL, 21 passed, 7 failed (now in ``signoff/pending``)
+     - GDS on final views, merged, sign-off FAIL (21 passed), then OPEN with the pending rows (22 passed)
      - -101.1
      - -1.99
      - -27.2
