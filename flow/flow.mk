@@ -276,7 +276,7 @@ flow_stage_variables := $(sort \
 		/^  [a-z_]+:/ { listing = 0 } \
 		listing && /^    - / { staged[name] = 1; stage = $$2; if (index(wanted, " " stage " ")) keep[name] = 1 } \
 		END { for (name in staged) if (!staged[name] || keep[name]) print name }' $(flow_yaml)) \
-	$(filter-out FLOW_HOME FLOW_LEVELS FLOW_BUILD FLOW_CORES FLOW_DONT_USE FLOW_ABSTRACT_FROM FLOW_SIGNOFF,$(filter FLOW_%,$(.VARIABLES))) \
+	$(filter-out FLOW_HOME FLOW_LEVELS FLOW_BUILD FLOW_CORES FLOW_DONT_USE FLOW_ABSTRACT_FROM FLOW_SIGNOFF FLOW_PARTITIONS,$(filter FLOW_%,$(.VARIABLES))) \
 	$(if $(filter-out synth,$(flow_stage)),CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
 		$(filter-out $(if $(filter final,$(flow_stage)),,MXU_ECO_%),$(filter MXU_%,$(.VARIABLES)))))
 
