@@ -269,6 +269,54 @@ proc scan_stitch {} {
     lset chains $k $chain
   }
 
+  # End each chain on the flop of its last clock nearest its scan_out port
+  # Where MXU_SCAN_END_AT_PORT is 1, that flop trades places with the chain's last flop, so
+  # that the path from the last flop to the port, which has only the part of the cycle that
+  # the level keeps for itself, is short, and the long hop becomes a flop-to-flop shift path
+  # with the whole cycle. In the stager of run final-7, chains ended up to 240 um from their
+  # ports and missed output setup by up to 21.4 ps. Lengths do not change.
+  if {[info exists ::env(MXU_SCAN_END_AT_PORT)] && $::env(MXU_SCAN_END_AT_PORT)} {
+    set ends [dict create]
+    for {set k 0} {$k < $chain_count} {incr k} {
+      set out_port [$block findBTerm scan_out\[$k\]]
+      if {$out_port eq "NULL" || ![llength [lindex $chains $k]]} {
+        continue
+      }
+      set port_box [$out_port getBBox]
+      set scale [$block getDbUnitsPerMicron]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $scale}]
+      set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $scale}]
+      set last_index [expr {[llength [lindex $chains $k]] - 1}]
+      lassign [lindex $chains $k $last_index] last_inst domain
+      set best {}
+      set best_distance Inf
+      for {set j 0} {$j < $chain_count} {incr j} {
+        set index 0
+        foreach entry [lindex $chains $j] {
+          lassign $entry inst entry_domain
+          if {$entry_domain eq $domain && ![dict exists $ends [$inst getName]]} {
+            lassign [scan_centre $inst] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$distance < $best_distance} {
+              set best [list $j $index]
+              set best_distance $distance
+            }
+          }
+          incr index
+        }
+      }
+      lassign $best j index
+      set entry [lindex $chains $j $index]
+      lset chains $j $index [lindex $chains $k $last_index]
+      lset chains $k $last_index $entry
+      dict set ends [[lindex $entry 0] getName] $k
+      lassign [scan_centre $last_inst] x y
+      puts [format "scan: chain %d ends on %s, %.1f um from %s, in place of %s at %.1f um" $k \
+        [[lindex $entry 0] getName] $best_distance [$out_port getName] [$last_inst getName] \
+        [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    }
+  }
+
   # Stitch each chain from its scan_in port, or from the partition that ends it, to scan_out
   set lines [list "# chain position kind instance clock cell"]
   for {set k 0} {$k < $chain_count} {incr k} {

@@ -71,6 +71,10 @@ export SETUP_SLACK_MARGIN = 20
 # the layers are derated less than the platform does.
 export PRE_GLOBAL_ROUTE_TCL = flow/mxu_stager/route.tcl
 
+# Scan
+# Each chain ends on the flop nearest its scan_out pin on the west edge (flow/common/scan_stitch.tcl)
+export MXU_SCAN_END_AT_PORT = 1
+
 # Final
 # The banks have no layout, so the merged GDS leaves their cells empty
 export GDS_ALLOW_EMPTY = fakeregfile.*

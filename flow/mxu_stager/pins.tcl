@@ -34,7 +34,7 @@ place_pin_window right 1.0 39.5 $names {M4 M6}
 
 # Put the clock pin on the south edge midway between the south quadrants' windows
 # Placed at the top, it lies at x 136.4 um, in the middle of the channel between the quadrants,
-# where the top's clock tree branches to all five partitions (doc/floorplan.rst, Clock tree).
+# where the top's clock tree branches to all five partitions (Floorplan page, Top clock tree).
 # On the west edge the stager's own tree spanned its whole 249 um from one end, and its flops
 # were reached 264 to 348 ps after the pin (run final-6).
 place_pin_window bottom 124.0 125.2 {core_clk} {M5}

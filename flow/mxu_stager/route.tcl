@@ -6,6 +6,13 @@
 # derating that cut overflowed by 2,331 on the clock tree's database, at 10% by 39.
 set_global_routing_layer_adjustment M2-M6 0.10
 
+# Split wide nets in the repair after global routing
+# One select net of the slice, a BUFx10 driving 93 pins, left 15 pins at 0.3205 to 0.3265 ns
+# of slew at SS after routing (limit 0.32), where the repair on global-route parasitics had
+# met it with its 25% margin (run final-7). At most 32 loads a driver keeps each part short.
+# The limit is the flow's only: sign-off reads its own constraints.
+set_max_fanout 32 [current_design]
+
 # Buffer the scan outputs
 source flow/common/scan_ports.tcl
 
