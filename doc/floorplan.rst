@@ -34,7 +34,7 @@ the edge that faces the stager. The top's own logic fills a 12 um column on the 
      - 121.5 x 58.86
      - south-east, orientation R180, pins facing north
    * - channels
-     - 6 wide
+     - 6 wide, 7.1 south of the stager
      - between each quadrant row and the stager, and between the two quadrants of a row
    * - north strip
      - 4 wide
@@ -43,8 +43,8 @@ the edge that faces the stager. The top's own logic fills a 12 um column on the 
      - 4 wide
      - buffers of the L2 write port, ``l2w_mask`` gates
    * - south margin
-     - 2.45 wide
-     - outer rails and a few rows of top cells
+     - 1.35 wide
+     - outer rails and the top's M6 strap pair, no rows east of the west column
    * - keep-out
      - 15 x 15
      - inside the stager's south part, about x 91.5 to 106.5 and y 67.4 to 82.4
@@ -100,7 +100,8 @@ and less 1.08 um east and west and 0.54 um north and south for the stager.
 The die fixes the shape of the quadrant. Its width is the west column, two quadrants, the
 channel between them and the east strip, ``2 W + 22`` um for a quadrant ``W`` wide. Its height
 is the north strip, two quadrant rows, two channels, the stager and the south margin,
-``2 H + 16 + S + M`` um for a quadrant ``H`` high, a stager ``S`` high and a south margin ``M``.
+``2 H + 16 + S + M`` um for a quadrant ``H`` high, a stager ``S`` high and a south margin ``M``
+(the south channel's width beyond 6 um counted in ``M``).
 With the die at 3:2, a margin of about 2.4 um and the stager at 40.5 um (see below), the two give
 ``W`` = 1.5 ``H`` + 33.2 um, and a quadrant core of 6,724 um2 then needs ``H`` = 58.7 um. ``H``
 is rounded up to 218 rows (58.86 um), which makes ``W`` 121.5 um, or 2250 sites.
@@ -108,7 +109,7 @@ is rounded up to 218 rows (58.86 um), which makes ``W`` 121.5 um, or 2250 sites.
 The stager spans both quadrants and the channel between them, so its width follows from the
 quadrant's: 2 x 121.5 + 6 = 249 um, which is 4611 sites (248.994 um). Its height is then
 whatever gives the 9,644 um2 of core: 149 rows would do, and 150 rows (40.5 um) are used, which
-puts it at 45.6% and leaves the die's south margin at 2.45 um. Its core is 39.42 um high, 7.4 um
+puts it at 45.6% and leaves 2.45 um south of the south quadrants at a 6 um channel. Its core is 39.42 um high, 7.4 um
 more than an upright SRAM with its 2 um halos, so every SRAM has rows above and below it.
 
 Because an upright SRAM leaves only those 7.4 um of M2 and M4 to cross it, the stager keeps its
@@ -122,6 +123,16 @@ crossed it, and global routing overflowed there (run route-1).
 The die then follows: 12 + 2 x 121.5 + 6 + 4 = 265 um wide and 265 / 1.5 = 176.67 um high,
 which is 4 + 2 x 58.86 + 2 x 6 + 40.5 + 2.45. Because 249 um is not a whole number of sites,
 the stager is 0.006 um narrower than the quadrant row, and its east strip is 4.006 um wide.
+
+Of those 2.45 um, 1.1 um now widen the channel south of the stager to 7.1 um, and the south
+quadrants stand 1.35 um above the die's edge (``MXU_SOUTH_EDGE``), clear of the top's M6
+strap pair at 0.51 to 1.19 um. Until run final-7 the quadrants stood at 2.45 um, and the two
+rows below them ran along the die's whole width: the placer strung 218 of the ring station's
+369 registers along them, up to 85 um from the west column, and on a global route of run
+final-7 B a NAND2x1 there drove a sink 85 um away at 874 ps of slew and a counter of the ring
+station missed setup by 182 ps. Those rows are now cut east of the column
+(``flow/mxu/macro_place.tcl``), and the placer keeps the whole ring station in the column
+(run final-8 C).
 
 Channels and strips
 -------------------

@@ -58,6 +58,8 @@ export MXU_WEST_COLUMN = 12
 export MXU_NORTH_STRIP = 4
 export MXU_EAST_STRIP = 4
 export MXU_CHANNEL = 6
+# The south quadrants' south edge: the south channel is then 7.1 um (flow/mxu/macro_place.tcl)
+export MXU_SOUTH_EDGE = 1.35
 # Parts of the channels beside the stager without rows, pairs of x from and to in um
 # (flow/mxu/macro_place.tcl). Rows stay from x 131 to 142 um for the clock tree's hubs.
 export MXU_CHANNEL_ROUTE_ONLY = 95 131 142 175

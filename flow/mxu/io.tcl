@@ -49,7 +49,7 @@ set_io_pin_constraint -pin_names [get_ports {l2w_*}] -region right:[expr {$stage
 # Put the core clock on the west edge, level with the middle of the channel south of the stager
 # Its trunk runs east along that channel to the hub under the stager's clock pin, where the
 # tree branches to every partition (flow/mxu/trunk.tcl).
-set south_channel [expr {$stager_middle - $stager_height / 2 - $::env(MXU_CHANNEL) / 2.0}]
+set south_channel [expr {($stager_middle - $stager_height / 2 + $::env(MXU_SOUTH_EDGE) + $quadrant_height) / 2.0}]
 set layer [[ord::get_db_tech] findLayer M6]
 set grid [$block findTrackGrid $layer]
 set tracks [$grid getGridY]

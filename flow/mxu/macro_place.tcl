@@ -18,7 +18,18 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set channel $::env(MXU_CHANNEL)
 set north_y [expr {$die_height - $::env(MXU_NORTH_STRIP) - $quadrant_height}]
 set stager_y [expr {$north_y - $channel - $stager_height}]
-set south_y [expr {$stager_y - $channel - $quadrant_height}]
+# The south quadrants stand on the die's south edge
+# Between them and the edge the die had a margin of 2.45 um with two rows of top cells along
+# its whole width. The placer strung the ring station along those rows, up to 85 um from the
+# west column: on a global route of the top, a NAND2x1 there drove a sink 85 um away at 874 ps
+# of slew, and a counter path of the ring station missed setup by 182 ps (run final-7 B). The
+# quadrants now stand MXU_SOUTH_EDGE um above the edge, clear of the top's M6 strap pair at
+# 0.51 to 1.19 um, the rows below them are cut, and the rest of the margin goes to the channel
+# south of the stager, where the top's logic spills from the column.
+set south_y $::env(MXU_SOUTH_EDGE)
+if {$stager_y - $south_y - $quadrant_height > $::env(MXU_MAX_CHANNEL)} {
+    error "macro placement: the south channel would be wider than $::env(MXU_MAX_CHANNEL) um"
+}
 
 # Ask for one track-grid step (0.144 um) west of the column's edge
 # place_macro moves each partition up to one step east or north to put its pins on the top's
@@ -82,3 +93,8 @@ foreach {from to} $::env(MXU_CHANNEL_ROUTE_ONLY) {
     }
 }
 puts "top floorplan: $cut channel rows cut over x $::env(MXU_CHANNEL_ROUTE_ONLY) um"
+
+# Cut the rows under the south quadrants, east of the west column
+set south_box [[$block findInst u_quadrant2] getBBox]
+set cut [cut_rows_in_box $block [$south_box xMin] 0 [$die xMax] [$south_box yMin]]
+puts "top floorplan: $cut rows cut south of the south quadrants"
