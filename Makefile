@@ -59,17 +59,31 @@ ci:
 # Sign-off of the whole design
 # Builds every level to GDS, runs the command on each (partitions first, since the top reads
 # their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
-SIGNOFF_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager signoff-mxu scan-shift scan-cases pin-access-cases \
+# The partitions' runs go on while the top is built, on SIGNOFF_SIDE_CORES jobs each, and the
+# project's scripts while the top's run goes on: one after the other, the whole took longer
+# than a working session allows.
+SIGNOFF_PARTITION_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager
+SIGNOFF_GOALS ?= scan-shift scan-cases pin-access-cases \
 	flat-timing clock-table level-reports reports-cases handoff handoff-cases
+SIGNOFF_SIDE_CORES ?= 4
 
 signoff: CLOCK_TABLE = doc/clock_table.rst
 signoff:
 	$(MAKE) -j2 --no-print-directory final-mxu_quadrant final-mxu_stager
-	$(MAKE) --no-print-directory final-mxu
 	@failed=""; \
+	$(MAKE) --no-print-directory final-mxu >build/signoff-final-mxu.log 2>&1 & top=$$!; \
+	for goal in $(SIGNOFF_PARTITION_GOALS); do \
+		echo "signoff: $$goal"; \
+		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) $$goal || failed="$$failed $$goal"; \
+	done; \
+	wait $$top || failed="$$failed final-mxu"; \
+	echo "signoff: final-mxu"; cat build/signoff-final-mxu.log; \
+	$(MAKE) --no-print-directory signoff-mxu >build/signoff-mxu.log 2>&1 & top=$$!; \
 	for goal in $(SIGNOFF_GOALS); do \
 		echo "signoff: $$goal"; \
 		$(MAKE) --no-print-directory CLOCK_TABLE=$(CLOCK_TABLE) $$goal || failed="$$failed $$goal"; \
 	done; \
+	wait $$top || failed="$$failed signoff-mxu"; \
+	echo "signoff: signoff-mxu"; cat build/signoff-mxu.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every goal passed"
