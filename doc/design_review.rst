@@ -231,3 +231,32 @@ machine, so that run counts it as a survivor.
      - Every read of a slot's field goes through a one-hot select of valid slots or through
        a mask of ``slot_valid``, and each slot is written when it becomes valid.
 
+
+The quadrant's own sign-off run draws its own mutants in the quadrant's sources. Its check
+passes, and four of its mutants survive (run final-8, the same four as in final-7), none of
+them analysed in full or given a test yet, so each stays a known weakness of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - What is known
+   * - 3
+     - the clock gate model passes ``~clk & enable_latched`` for one PE's accumulator
+     - The accumulator would take its sum at the falling edge, half a cycle early. Whether a
+       read of that PE's accumulator can see the early value depends on the cycles between
+       its last accumulate and the read; not analysed.
+   * - 16
+     - the quadrant's registered reset ``rst_n_q`` stuck at 1 for every register
+     - The operation valids only register the stager's valids, which the stager resets, so
+       they take 0 at the second reset edge; whether any PE register that the registered
+       reset clears can be read before it is written again was not analysed.
+   * - 90
+     - ``rst_n_q`` stuck at 1 for the operation valids only
+     - As for mutant 20 of the top's draw: each valid registers a valid of the stager that is
+       itself reset, and takes 0 at the second reset edge. Not yet written down as a proof.
+   * - 100
+     - ``!preload2_to_acc`` stuck at 1 in one PE's preload shadow
+     - Not analysed.

@@ -4,7 +4,7 @@ Floorplan
 The top level ``mxu`` is a 265 x 176.67 um die (3:2) in ASAP7. The stager lies across the
 middle of the die, and two quadrants lie above it and two below it, each with its pins on
 the edge that faces the stager. The top's own logic fills a 12 um column on the west side,
-6 um channels between the partitions and 4 um strips along the north and east edges. A
+6 um channels between the partitions (7.1 um south of the stager) and 4 um strips along the north and east edges. A
 15 x 15 um keep-out lies inside the stager, in the south-west quarter of the die.
 
 .. list-table:: Regions of the die
@@ -239,7 +239,7 @@ Pin windows
    * - ``mxu``
      - ``core_clk``
      - west
-     - level with the middle of the channel south of the stager (y 64.3 um), M6
+     - level with the middle of the channel south of the stager (y 63.76 um), M6
    * - ``mxu``
      - commands, tokens, ring, ``ring_clk``, resets, scan
      - west
@@ -460,7 +460,7 @@ pin rows, at x 52.8 um (``u_quadrant0`` and ``u_quadrant2``) and x 220.0 um
 channel. The tree is built by the clock tree hooks (``flow/mxu/cts_pre.tcl``,
 ``flow/mxu/cts_post.tcl`` and ``flow/mxu/trunk.tcl``):
 
-* The top's ``core_clk`` pin is on the west edge at y 64.3 um, level with the middle of the
+* The top's ``core_clk`` pin is on the west edge at y 63.76 um, level with the middle of the
   channel south of the stager, on M6. A BUFx24 one micron inside it is the root.
 * One trunk runs east along that channel with a BUFx24 every 70 um at most. Its last buffer
   is the south hub, under the stager's pin. The hub drives a BUFx12 head for the stager, a

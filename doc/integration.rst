@@ -93,7 +93,7 @@ the Floorplan page derives the windows (section Pin windows).
    * - west
      - ``core_clk``
      - 1
-     - about y 64.3 um, level with the middle of the channel south of the
+     - about y 63.8 um, level with the middle of the channel south of the
        stager
      - M6
    * - north

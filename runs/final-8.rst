@@ -1,0 +1,129 @@
+final-8: the release run, and the top's floorplan at the south edge
+=================================================================
+
+This record holds three runs of one session, all on 7 threads a level:
+
+* final-7 B, route: the top's routing stage on run final-7 B's tree stage (flow of commit
+  307a0bd), to see where its global route stood;
+* final-8 C: the top alone, from synthesis, with its south quadrants moved to the die's
+  south edge (commit 2918579), on final-7's partitions, to the first iterations of detailed
+  routing;
+* final-8: ``make signoff`` from a clean clone with an empty build folder, the release run.
+
+final-7 B, route
+----------------
+
+The routing stage's global route ended at 351 overflow (run A: 377) in 15 min, on 297.5 mm
+of wire. After the flow's repair on global-route parasitics the top stood at -182.1 ps of
+setup on 39 endpoints (TNS -1.35 ns), 99 pins over the slew limit and hold met. The worst
+path is a counter of the ring station:
+
+.. code-block:: text
+
+   Startpoint: u_ring_station.err_count[10]$_SDFFE_PN0P_
+   Endpoint: u_ring_station.err_count[15]$_SDFFE_PN0P_
+     3   17.57  225.57  153.48  792.43 ^ u_ring_station.err_count[10]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+     2   16.03  309.97  148.27 1446.73 ^ _30420_/CON (HAxp5_ASAP7_75t_L)
+     1   21.28  336.57  172.20 1706.89 ^ _29155_/Y (AND3x1_ASAP7_75t_R)
+                               -182.13   slack (VIOLATED)
+
+The worst slew pins were on nets of the same kind:
+
+.. code-block:: text
+
+   _30141_/B  873.82 ps: NAND2x1 at (9, 2) um, its sink at (94, 1) um
+   _22807_/B  684.90 ps: HAxp5 at (26, 1) um, its sink at (8, 1) um
+   _27750_/A2 596.76 ps: BUFx3 at (8, 63) um, 13 sinks from x 6 to 93 um in the south channel
+
+On the placed database the ring station's registers stood 146 in the west column and 218 in
+the two rows under the south quadrants (y below 3 um), which run along the whole die, and
+the sequencer had 308 registers in the south channel, 266 in the north channel and 86 in the
+north strip. The placer had strung the ring station along a strip two rows high, and its
+nets ran up to 85 um along it on cells sized for a few um. The run was stopped in its first
+iteration of detailed routing, since its timing already ruled it out.
+
+final-8 C
+---------
+
+Commit 2918579 moves the south quadrants from 2.45 um to 1.35 um above the die's south edge
+(``MXU_SOUTH_EDGE``), cuts the rows left under them east of the column and widens the channel
+south of the stager from 6 to 7.1 um, still within 12 um (Floorplan page, Sizes). The
+``core_clk`` pin follows the channel's middle (y 63.76 um).
+
+On the placed top the ring station's 369 registers all stood in the column, and the
+sequencer had 1,172 in the column, 388 in the south channel, 278 in the north channel, 164 in
+the north strip and 103 in the channel between the south quadrants. The routing stage's
+global route then ended at 175 overflow (final-7 B: 351) but took 30 min and 338.2 mm of
+wire (+14%). After the repair the top stood at -201.2 ps on 373 endpoints (TNS -11.6 ns),
+with 120 slew pins: the worst path is a sequencer register whose output the hold repair had
+given a delay cell (HB4xp67) that drove 32 fF at 750 ps of slew. The ring station's counter
+no longer misses. The tree stage's global route read the partitions 26 to 72 ps later than
+its estimate (``u_quadrant2`` 577.0 ps routed, 504.7 ps placed) and balanced every group to
+577.0 ps. Detailed routing began at 31,722 violations after its first iteration (run A:
+24,358; final-6: 20,716).
+
+The floorplan change went into the release run; whether its timing at global route is worse
+than final-7 B's because of the change or of the denser channel's routes was not separated.
+
+final-8, the release run
+------------------------
+
+A clean clone of commit 801171c with an empty build folder ran ``make signoff`` on 7
+threads a level from 20:49 UTC. The partitions were built side by side from empty. Before
+the top's flow began, the run was paused for 11 minutes (SIGSTOP on the parent make while
+the partitions' last stage ran) and the checkout moved to commit 2918579, which changes only
+the top's floorplan files and the Floorplan page; it was then stopped at the top's views and
+started again at commit 0d110f4, which lets the partitions' sign-off runs go on beside the
+top's flow (``make signoff``'s recipe). Every partition stage then read "inputs unchanged",
+so the partitions are those of the first start, built from empty, and their stage inputs
+are the same at 0d110f4.
+
+Quadrant
+~~~~~~~~
+
+Unchanged flow; the same figures as final-7, to the digit (setup +27.1 ps at SS, hold +6.6 ps
+at FF, power 27.6 mW, utilization 53.4%): ``SIGNOFF PASS``, 28 checks. Four of the
+quadrant's own mutants survive, as in final-7; they are listed in the Design review page,
+Surviving mutants, without analysis.
+
+Stager
+~~~~~~
+
+Commit 801171c ends each chain on the flop of its clock nearest its ``scan_out`` pin (the
+stitch log shows each chain's end 2.9 to 3.9 um from its pin, in place of flops 12.7 to
+212.7 um away) and bounds the fanout at 32 in the repair after global routing. Detailed
+routing reached 0 violations. Sign-off: ``SIGNOFF OPEN``, 26 checks passed, slack and
+electrical open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stager, sign-off
+     - final-7
+     - final-8
+   * - setup, internal, SS
+     - met
+     - -25.3 ps, 21 of 11,828 endpoints (``u_slice/turn_amount[1]`` to ``u_slice/l2w_slice[35]``)
+   * - setup, outputs, SS
+     - -21.4 ps (``scan_out[0]``), 3 endpoints
+     - -12.1 ps (``q0_bc_b[10]``), 4 endpoints; no ``scan_out`` miss
+   * - hold, FF
+     - +5.4 ps
+     - +4.5 ps
+   * - slew pins over 0.32 ns (SS)
+     - 19 (worst 0.3289 ns)
+     - 5 (worst 0.3819 ns at ``u_port3/_1183_/B``)
+   * - clock slew, worst
+     - passes (figure not recorded)
+     - 46.4 ps, passes
+   * - power, workload
+     - 42.8 mW
+     - 42.8 mW
+
+The chains' change did what it was for. The fanout bound cured the wide select net but cost
+the internal path: the repair split ``turn_amount``'s inverted select into a chain of twelve
+buffers one after the other (``load_slew8825`` to ``load_slew8678``, about 500 ps), where a
+tree was wanted, and the path misses by 25.3 ps. The five slew pins sit on nets of about
+130 um from x 57 to 77 um to ``u_port1``'s and ``u_port3``'s gates at x 188 to 191 um, each on
+one BUFx5 or BUFx3 that the routed repair left. The next stager run takes the bound out and
+splits that one net by placement instead.
