@@ -198,7 +198,8 @@ side's request synchronizer in the ring station) and 18 (write enable of slot 4'
 flags stuck at 1) survived the earlier bench and are now caught by ``test=reset_ring`` and
 ``test=models``. The others are equivalent for the reasons below. Mutant 103 was proved
 equivalent by the check in one run and its proof did not finish in the next, on a loaded
-machine, so that run counts it as a survivor.
+machine, so that run counts it as a survivor; in run final-8 the check proved it equivalent
+again, and caught 28 of 30 and 18 of 20.
 
 .. list-table::
    :header-rows: 1

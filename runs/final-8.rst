@@ -127,3 +127,86 @@ tree was wanted, and the path misses by 25.3 ps. The five slew pins sit on nets 
 130 um from x 57 to 77 um to ``u_port1``'s and ``u_port3``'s gates at x 188 to 191 um, each on
 one BUFx5 or BUFx3 that the routed repair left. The next stager run takes the bound out and
 splits that one net by placement instead.
+
+Top
+~~~
+
+The top ran at commit 0d110f4 from synthesis on the release's partition views (flow of
+2918579 for its files). Its tree stage took 14 min; on its global route the partitions read
+461.3 to 475.2 ps at SS against 500.0 to 504.7 ps on the estimate, and every group was
+balanced to that target. The routing stage's global route ended at 572 overflow in 16 min
+(327.8 mm of wire), and its repair left -55.1 ps of setup on 16 endpoints (TNS -0.36 ns),
+114 slew pins and hold met: the worst path is the sequencer's ``recent_load_buffer[0]`` to
+``slot_mma_met[13]``.
+
+Detailed routing with the flow's twenty iterations began at 27,075 violations after the
+first and 12,338 after the second. At that pace it would not have ended within the session,
+so the release run was stopped there (00:35 UTC), after the partitions' sign-off runs. In
+parallel, the same global route's database was copied to a folder of its own and routed
+with eight iterations (``DETAILED_ROUTE_END_ITERATION=8`` on the command line, the routing
+stage's ORFS steps after the global route only), then taken through the final stage. Up to
+the eighth iteration both routings gave the same counts, as the fixed thread count makes
+them:
+
+.. code-block:: text
+
+   final-6:  20716  7484  6272  1803   874   541   428   346   290 ...
+   final-7:  24358 11119  9194  4070  2924  2600  2123  1894  1639  1421  1142
+   final-8:  27075 12338 11175  5190  3397  2596  2203  1878, 1475 after the last
+
+Of the 1,475 markers left, 1,107 lie in the two channels beside the stager at x 60 to 80 um
+(727 in the north channel, 380 in the south one), where the top's logic spilled from the
+column is densest: 547 on M2, 414 on M3 and 300 on M4, mostly end-of-line keep-outs (600),
+shorts (393) and spacing (206). The clock net with the most is
+``clknet_0_clock_trunk_tap_c5_1_2_net`` (29). The top's figures below come from this
+database, which is not a clean routing and goes into no release.
+
+Sign-off of the top on the eight-iteration routing: ``SIGNOFF OPEN``, 22 passed; open
+routing, drc, lvs, slack, clocks, electrical and levels (the stager's OPEN):
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/SS: -0.120281 ns, u_sequencer.list_head[0][11] to
+                 u_sequencer.u_line_check.line_high[13]; 170 of 6914 endpoints miss, by 4.666 ns in all
+                 fail output_setup/func/SS: -0.011277 ns, u_ring_station.ring_register[13] to scan_out[2]
+                 fail hold/func/FF: -0.000815 ns, l2r_rsp_data[121] to u_stager/l2r_rsp_data[121]
+   OPEN  electrical  slew/func/SS: 204 pins over; worst _16889_/B 0.75 ns
+   OPEN  clocks  port_skew/func/SS/core_clk: 0.053199 ns (at most 0.05), u_sequencer.cmd_ready
+   OPEN  lvs     shorts: 92 shorts: VDD to VSS to _00446_ to _00612_, ...
+   OPEN  drc     3 of 18 items passed; M4.W.3: 275 markers
+
+Static drop 0.432% (limit 1.5%), power 161.3 mW for the whole design, the clock slew and
+hold between the clocks pass. The top's drc run gave no note that it took the banks as their
+LEF pins, although ``signoff/mxu.toml`` names the banks' LEF under ``[[macro]]``; all 275
+``M4.W.3`` markers (352 marker shapes over the 98 windows) lie within 2.5 um of a bank's
+outline, placed from each partition's origin and orientation (a throwaway script, not kept).
+
+The project's scripts on the same database (``FLOW_BUILD`` set to its folder):
+
+* Flat timing: func at SS setup -120.3 ps (TNS -5.4 ns), and -72.7 ps on the scan link from
+  ``u_quadrant1`` to ``u_quadrant2``; hold -8.0 ps at FF in both modes, from the sequencer's
+  ``load_issued_high[8]`` into the stager's ``load_tile[0]``. Shift at SS passes.
+* Clock table (``doc/clock_table.rst``, generated): skew 158.5 ps at SS and 103.6 ps at FF,
+  worst sink 610.2 ps at SS, 28 budget misses. Partition pins at 259 ps (stager) and 333 to
+  354 ps (quadrants); the stager's flops 240 to 310 ps after its pin (69.7 ps spread, budget
+  40), the quadrants' 185 to 212 ps; the top's own flops 415 to 540 ps after the pin. The
+  partitions' flops landed within about 70 ps of each other; the top's groups, balanced on
+  the tree stage's global route, did not keep that balance once routed.
+* Level reports: pass (hold buffers 1.22%, 3.00% and 4.62%; SLVT 24.98%, 15.10% and 11.03%;
+  every channel within 12 um, the south one 7.18 um).
+* Scan shift through every chain of every level, and its bad cases: pass.
+* ``make handoff``: 27 files; LEF and netlist checks pass at all levels, the quadrant's timing
+  views at all corners; the stager's views miss by up to 37.2 ps, the top's by up to 54.4 ps.
+* ``make layout-view``: ``runs/mxu-final-8.png`` and ``runs/mxu_stager-final-8.png``.
+
+Not run or not measured
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's detailed routing with the flow's twenty iterations did not finish; the
+  eight-iteration database is no release candidate.
+* ``signoff run --release`` was not run at any level: the top has no clean routed database
+  and every level but the quadrant has open rows.
+* ``make signoff`` did not run in one piece (see above).
+* Whether final-8 C's worse timing at global route than final-7 B's came from the floorplan
+  change or from its denser channels was not separated; the release run's top, with the
+  same floorplan and the new stager views, stood at -55.1 ps there.

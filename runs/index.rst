@@ -510,3 +510,58 @@ from place-4 on it is the commit of the flow that ran.
      - 1,142 after 10 iterations
      - 
      - final-7
+   * - final-7 B route
+     - 307a0bd
+     - ``mxu``
+     - global route and its repair; stopped in the first iteration of detailed routing
+     - -182.1 (global route)
+     - -1.35 (global route)
+     - met at global route
+     - 351
+     - 
+     - 
+     - final-8
+   * - final-8 C
+     - 2918579
+     - ``mxu``
+     - south quadrants on the die's south edge, on final-7's partitions; global route, two iterations of detailed routing, stopped
+     - -201.2 (global route)
+     - -11.64 (global route)
+     - met at global route
+     - 175
+     - 15,619 after 2 iterations
+     - 
+     - final-8
+   * - final-8
+     - 801171c
+     - ``mxu_quadrant``
+     - sign-off PASS, 28 of 28, from an empty build in ``make signoff``
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-8
+   * - final-8
+     - 801171c
+     - ``mxu_stager``
+     - sign-off OPEN, 26 passed, 2 open, from an empty build in ``make signoff``
+     - -25.3
+     - -0.28
+     - +4.5
+     - 0
+     - 0 after 19 iterations
+     - 3,991.1
+     - final-8
+   * - final-8
+     - 0d110f4
+     - ``mxu``
+     - global route in ``make signoff``; twenty-iteration routing stopped after two; the same global route routed with eight iterations, final stage and sign-off OPEN, 22 passed
+     - -120.3
+     - -4.67
+     - -0.8
+     - 572
+     - 1,475 after 8 iterations
+     - 2,689.0
+     - final-8

@@ -5,20 +5,20 @@ mxu,bench_peak_macs_per_cycle,64
 mxu,bench_store_latency_cycles,10
 mxu,bench_workload_end_ns,4329
 mxu,bench_workload_start_ns,40
-mxu,cell_area_um2,2670.63
+mxu,cell_area_um2,2688.96
 mxu,core_area_um2,46570.7
 mxu,die_area_um2,46817.6
 mxu,excepted_endpoints,380
 mxu,exceptions,16
-mxu,hold_slack_ns,0.001864
+mxu,hold_slack_ns,-0.000815
 mxu,max_delays_ns,11
 mxu,period_ns,1
-mxu,power_mw,161.487
-mxu,setup_slack_ns,-0.203882
+mxu,power_mw,161.297
+mxu,setup_slack_ns,-0.120281
 mxu,sustained_mac_ratio,0.958359
 mxu,synth_cells,16931
 mxu,timed_endpoints,15379
-mxu,wire_length_um,258636
+mxu,wire_length_um,284187
 mxu_quadrant,bench_cycles,4274
 mxu_quadrant,bench_macs_per_cycle,61.335
 mxu_quadrant,bench_peak_macs_per_cycle,64
@@ -43,15 +43,15 @@ mxu_stager,bench_peak_macs_per_cycle,64
 mxu_stager,bench_store_latency_cycles,10
 mxu_stager,bench_workload_end_ns,4329
 mxu_stager,bench_workload_start_ns,40
-mxu_stager,cell_area_um2,3833.18
+mxu_stager,cell_area_um2,3991.1
 mxu_stager,core_area_um2,9730.2
 mxu_stager,die_area_um2,10084.3
 mxu_stager,excepted_endpoints,0
 mxu_stager,exceptions,4
-mxu_stager,hold_slack_ns,0.00544
+mxu_stager,hold_slack_ns,0.004475
 mxu_stager,period_ns,1
-mxu_stager,power_mw,42.8119
-mxu_stager,setup_slack_ns,-0.021355
+mxu_stager,power_mw,42.8103
+mxu_stager,setup_slack_ns,-0.025285
 mxu_stager,synth_cells,18414
 mxu_stager,timed_endpoints,26444
-mxu_stager,wire_length_um,319367
+mxu_stager,wire_length_um,324441

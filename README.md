@@ -10,64 +10,56 @@ project's own Tcl hooks, as a top level (`mxu`), one stager partition
 (`mxu_stager`) and four copies of the quadrant partition (`mxu_quadrant`),
 with twelve `fakeregfile_64x64` SRAMs.
 
-![The top after routing, merged with the partitions' layouts (run final-6)](runs/mxu-final.png)
-
-![The stager after routing without its supply grid: clock nets in magenta, the keep-out in red, the banks framed (run final-7)](runs/mxu_stager-final-7.png)
+![The top routed with eight iterations of detailed routing, without its supply grid: the partitions framed, clock nets in magenta, the keep-out in red (run final-8)](runs/mxu-final-8.png)
 
 ## Status
 
 The RTL is complete at full size, passes its testbench and is frozen at
 commit 1485244: a later RTL change needs a reason from a report, a review or
-a failing test. Every level has its clock tree and scan chains and is routed
-to GDS. Only `SIGNOFF PASS` from `signoff` counts, and every measured miss
-stands in `signoff/pending` with its figure.
+a failing test. Every level has its clock tree and scan chains. Only
+`SIGNOFF PASS` from `signoff` counts, and every measured miss stands in
+`signoff/pending` with its figure.
 
-Run final-7 rebuilt every level from an empty build folder. Its top clock tree
-follows the floorplan: one trunk from a `core_clk` pin level with the channel
-south of the stager to a hub under the stager's clock pin, now in the middle
-of its south edge, and branches from there to every partition, balanced on a
-global route of the tree stage (Floorplan page, Top clock tree). The stager
-gives each side of the keep-out its own clock gates and buffers its scan
-inputs.
+Run final-8 is the release run: `make signoff` from a clean clone with an
+empty build folder (run record final-8). It built both partitions from empty
+and signed them off, built the top through global routing, and was stopped
+in the top's detailed routing, which had not converged after two of its
+twenty iterations and would not have ended within the session. The same
+global-route database was then routed with eight iterations in a folder of
+its own and taken through the final stage, sign-off and the project's
+scripts: the top's figures below come from that database, which still has
+1,475 routing violations, so the top has no clean routed database and the
+release is not cut.
 
-The quadrant is signed off: `make signoff-mxu_quadrant` gives `SIGNOFF PASS`
-with all 28 checks (run final-7). The stager gives `SIGNOFF OPEN` with 26
-checks passed (24 in final-6): its clock slew, internal setup and hold now
-pass, and setup on three outputs (-21.4 ps on `scan_out[0]`) and 19 slew pins
-(worst 0.329 ns against 0.32) stay open.
-
-The top of final-7 went through its clock tree and global routing, where the
-repair on global-route parasitics ended at -56.1 ps of setup (25 endpoints)
-with hold met, but its detailed routing did not converge (1,142 violations
-after ten iterations, most of them at the mouth of the channel south of the
-stager, where the root, the stacked delay line and the double-width trunk met
-the top's spilled logic) and was stopped. Run final-7 B, with the delay line
-spread along the column and the rule on M6 and M7 only, was started from the
-tree stage. The top's sign-off figures below and in `signoff/pending` are
-therefore still those of run final-6 (flow of commit 6e1bb31), the last
-routed top: `SIGNOFF OPEN` with 22 checks passed, setup -203.9 ps at SS on the
-sequencer's own paths, hold met, static drop met, and routing, LVS, slew and
-clock misses open. Figures come from the run named in each row and record.
+The quadrant is signed off: `SIGNOFF PASS` with all 28 checks (final-8,
+the same figures as final-7). The stager gives `SIGNOFF OPEN` with 26 checks
+passed: its scan chains now end at their pins and its `scan_out` misses are
+gone, but a fanout bound added in this run strung one select net into a
+chain of buffers (setup -25.3 ps inside) and five slew pins remain (worst
+0.382 ns). The top gives `SIGNOFF OPEN` on the eight-iteration database
+(figures below). The south quadrants now stand on the die's south edge and
+the south channel is 7.1 um, which took the ring station off a two-row strip
+along the die's bottom (Floorplan page, Sizes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager: internal paths met, -21.4 ps on `scan_out[0]`, hold +5.4 ps; top: setup -203.9 ps (the sequencer's own paths), hold +1.9 ps, both modes (setup a miss, in `signoff/pending`) | final-7, final-6 (top) |
+| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager: setup -25.3 ps inside (a buffer chain from this run's fanout bound) and -12.1 ps on outputs, hold +4.5 ps; top (eight-iteration routing, 1,475 routing violations left): setup -120.3 ps (the sequencer's own paths), hold -0.8 ps at FF; misses, in `signoff/pending` | final-8 |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
-| Utilization | quadrant 52%, stager 46% | quadrant 53.4%, stager 49.5% (routed); top 35.2% of the core outside the partitions | final-5, final-6 (not measured again in final-7) |
-| Top channels | at most 12 um | 6 um, west column 12 um | floorplan check |
+| Utilization | quadrant 52%, stager 46% | placed: quadrant 51.7%, stager 45.6%; routed: quadrant 53.4%, stager 51.1% (repair, tree and hold buffers on top of the placed target); top 35.5% of the core outside the partitions | place-2, final-8 |
+| Top channels | at most 12 um | 6 um, 7.1 um south of the stager, west column 11.88 um | level reports, final-8 |
 | Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | floorplan check |
-| SLVT share | at most 32% of cells | quadrant 24.98%, stager 16.04%, top 10.35% (routed) | final-5, final-6 |
-| Hold buffers | under 8% of cell area | quadrant 1.22%, stager 3.42%, top 5.23% (routed) | final-5, final-6 |
-| Banks' clock | 30 ps ahead of the flops at SS | quadrant 38 ps, stager 26 ps ahead (flat, routed) | final-5 |
-| Partition clock pins | stager 220 ps, quadrants 290 ps, within 15 ps (Clock table page, revised in final-7 from the partitions' own insertions) | final-6 routed: quadrants 378 to 435 ps, stager 246 ps (a miss, `clock_budget` in `signoff/pending`); final-7 tree stage, on its estimate: stager 233 ps, quadrants 325 to 347 ps | final-6, final-7 |
-| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368%, stager 0.331%; top 0.455% on VDD, 0.427% on VSS | final-3, final-4, final-6 (passes again in final-7 at both partitions) |
-| Power, workload | | quadrant 27.6 mW, stager 42.8 mW, whole design 161.5 mW | final-7, final-6 (whole design) |
+| SLVT share | at most 32% of cells | quadrant 24.98%, stager 15.10%, top 11.03% (routed) | final-8 |
+| Hold buffers | under 8% of cell area | quadrant 1.22%, stager 3.00%, top 4.62% (routed) | final-8 |
+| Banks' clock | 30 ps ahead of the flops at SS | quadrant 38 ps, stager 30 ps ahead (flat, routed) | final-8 |
+| Partition clock pins | stager 220 ps, quadrants 290 ps, within 15 ps (Clock table page) | stager 259 ps, quadrants 333 to 354 ps at SS (misses, `clock_budget` in `signoff/pending`) | final-8 (eight-iteration routing) |
+| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368%, stager 0.331%, top 0.432% | final-8 |
+| Power, workload | | quadrant 27.6 mW, stager 42.8 mW, whole design 161.3 mW | final-8 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make mutants`, bench of be09d38 |
-| Skew, insertion delay, flat | 100 ps, 600 ps | 158 ps and 709 ps at SS, 137 ps and 431 ps at FF (misses, `doc/clock_table.rst`) | final-6 |
-| Setup and hold, flat, both modes | met | func: setup -203.9 ps at SS (the sequencer's own paths), hold -8.8 ps at FF (`tok_release[10]`) and -0.6 ps on the hop from the stager to `u_quadrant1`; shift: hold -1.1 ps at FF inside the stager; misses | final-6 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (103 proved equivalent by the check this time) | top's sign-off run, final-8 |
+| Skew, insertion delay, flat | 100 ps, 600 ps | 158.5 ps and 610.2 ps at SS, 103.6 ps and 390 ps at FF (misses; the top's own flops spread from 415 to 540 ps, `doc/clock_table.rst`) | final-8 (eight-iteration routing) |
+| Setup and hold, flat, both modes | met | func: setup -120.3 ps at SS (TNS -5.4 ns, the sequencer's paths; -72.7 ps on the scan link from `u_quadrant1` to `u_quadrant2`), hold -8.0 ps at FF (the top into the stager's `load_tile`); shift: hold -8.0 ps at FF; misses | final-8 (eight-iteration routing) |
 
 ### Closed
 
@@ -107,9 +99,10 @@ clock misses open. Figures come from the run named in each row and record.
   level), and the floorplan check in CI. Each fails on its bad cases, and the
   clock table's case must now break a limit with figures of its own, not only
   those that the design itself breaks.
-- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-7).
-- The stager's clock slew, internal setup and hold, scan input buffers and
-  detailed routing (0 violations), run final-7.
+- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-8, the last from an empty build).
+- The stager's clock slew, hold, scan input buffers, chains ending at their
+  `scan_out` pins and detailed routing (0 violations), run final-8; its
+  internal setup, met in final-7, misses again in final-8 (see Open).
 - Mutants: 28 of 30 and 17 of 20 caught; the bench now catches the lost
   reset of the ring station's request synchronizer and the stuck write of a
   slot's line-walk flags, and the surviving ones are equivalent for the
@@ -123,46 +116,74 @@ clock misses open. Figures come from the run named in each row and record.
 - The partitions' abstracts for the top open windows at every signal pin, stop
   at M5 and leave M6 to the top's own cover, and `make views-LEVEL` checks each
   for pin access (`scripts/pin_access.tcl`, bad case `make pin-access-cases`).
-- The hand-off views (`make handoff`) built from the routed top (run final-6).
+- The hand-off views (`make handoff`), all three corners of every level in one run, from final-8's partitions and the top's eight-iteration routing; LEF and netlist checks pass at every level.
 
 ### Open
 
-- The top of the current flow has no routed database: run final-7's detailed
-  routing did not converge (1,142 violations after ten iterations, at the
-  south channel's mouth where the root, its stacked delay line and the
-  double-width trunk met the spilled logic) and was stopped; run final-7 B
-  spreads the delay line along the column and keeps the rule on M6 and M7.
-  Every top figure below is final-6's (flow of commit 6e1bb31).
-- The top's setup: -203.9 ps at SS on 57 endpoints, the sequencer's own paths
-  (run final-6), where single trunk hops were routed round the column's
-  logic. In final-7 the repair on global-route parasitics ended at -56.1 ps
-  (the L2 read bus into the stager and `scan_out[2]`).
-- The top's clocks: skew 158 ps and insertion 709 ps at SS against 100 and
-  600 (final-6, routed). The hub tree of final-7 balanced every group to
-  479.3 ps at SS on a global route of the tree stage, with the partitions' flops
-  within 48 ps of each other before any delay; its routed figures are not
-  measured yet. The stager's own flops still spread over 75 ps (230 to
-  305 ps after its pin on the tree stage's estimate) against 40.
-- The top's 118 slew violations, 46 routing violations, 18 LVS short groups
-  and DRC misses at `u_quadrant0`'s pin edge (final-6).
-- DRC `M4.W.3` at the banks inside the partitions, a `tool:` row: at the top,
-  sign-off read the banks, which have no layout, as empty cells. The top's
-  sign-off configuration now gives it the banks' LEF, which has not been
-  run yet.
-- Flat timing (final-6): hold -8.8 ps at FF on `tok_release[10]`, -0.6 ps on
-  the hop from the stager to `u_quadrant1`, -1.1 ps in shift at FF inside the
-  stager.
-- The stager's setup on three outputs (-21.4 ps on `scan_out[0]`, -13.8 ps on
-  `scan_out[3]`, -2.1 ps on `q2_sl_wr_data1[1]`), where the chains end far
-  from the west-edge pins, and 19 slew pins at SS (worst 0.329 ns), run
-  final-7. Its ECO stage, whose full reroute stalled in final-5, is removed;
-  the stager now meets its internal setup and hold without it.
-- The top's logic (about 2,700 um2 with its buffers) does not fit the 12 um
-  west column and spills along the channels; no region for it has been
-  built yet. The quadrant's pins are on M3 only.
-- Hand-off: the stager's timing views miss their own check on three outputs
-  (up to 33.6 ps, long wires inside the stager); the top's views were checked
-  only on a stand-in; the release is not cut.
+- The top has no clean routed database. In the release run (final-8) its
+  detailed routing stood at 12,338 violations after two of twenty
+  iterations and was stopped for the session's time; the same global route
+  routed with eight iterations ended at 1,475, most of them in the channels
+  beside the stager at x 60 to 80 um, where the top's logic spilled from the
+  west column is densest. LVS finds 92 short groups (VDD and VSS among them)
+  and DRC the router's leftovers there. Final-6's top, on the old clock tree,
+  ended at 46.
+- The top's logic (about 2,700 um2 with its buffers) still does not fit the
+  12 um west column: the ring station now stays in the column since the
+  south quadrants stand on the die's edge, but the sequencer spills into
+  both channels, the north strip and the channel between the south
+  quadrants. No bounded region for it has been built.
+- The top's setup: -120.3 ps at SS on 170 endpoints (the sequencer's own
+  paths), a hold buffer driving 32 fF at global route among the causes; hold
+  -0.8 ps at FF on two L2 read inputs; 204 slew pins (worst 0.75 ns); port
+  skew 53.2 ps on `cmd_ready` (final-8, eight-iteration routing).
+- Clocks (flat, final-8): skew 158.5 ps and insertion 610.2 ps at SS against
+  100 and 600. The partitions land together (their flops within about 70 ps,
+  most of it the stager's own spread of 69.7 ps against 40), but the top's
+  own flops spread from 415 to 540 ps after the pin: the tree stage balanced
+  them on a global route that the routed design did not follow.
+- The stager: setup -25.3 ps inside, from the fanout bound of this run (a
+  chain of twelve buffers on one select net; the bound comes out next), -12.1
+  ps on four outputs, and five slew pins on 130 um nets (worst 0.382 ns).
+- Flat timing (final-8): func setup -120.3 ps at SS and -72.7 ps on the scan
+  link from `u_quadrant1` to `u_quadrant2`; hold -8.0 ps at FF from the top
+  into the stager's `load_tile` in both modes.
+- DRC `M4.W.3` at the banks inside the partitions, a `tool:` row: the top's
+  sign-off run of final-8, with the banks' LEF named, still read them as
+  empty cells; all 275 markers lie within 2.5 um of a bank. No own check
+  stands in yet.
+- Hand-off: the stager's views miss their own check by up to 37.2 ps and the
+  top's by up to 54.4 ps (final-8); the partitions' views still carry a
+  BUFx4 driving cell on their data inputs.
+- Four of the quadrant's own mutants survive without analysis (Design review
+  page, Surviving mutants).
+
+## Release 1.0
+
+Not cut. The release run (final-8, see its run record) began from a clean
+clone with an empty build at commit 801171c and ran `make signoff`; it was
+paused once and restarted once before the top's flow (the checkout moved to
+2918579, then 0d110f4, with no partition input changed), built and signed
+off both partitions, and was stopped in the top's detailed routing. It is
+therefore not one `make signoff` in one piece, and no `--release` run was
+made, since the top has no clean routed database and each level still has
+open rows (`signoff/pending`). What stands at commit 0d110f4:
+
+| Level | Verdict | Open |
+|---|---|---|
+| `mxu_quadrant` | `SIGNOFF PASS`, 28 checks | none |
+| `mxu_stager` | `SIGNOFF OPEN`, 26 passed | slack, electrical |
+| `mxu` | `SIGNOFF OPEN`, 22 passed, on the eight-iteration routing only | routing, drc (with the `tool:` row M4.W.3), lvs, slack, clocks, electrical, levels |
+
+The project's scripts on that database: scan shift and its cases, the
+level reports and the reports' cases pass; flat timing and the clock table
+fail on the misses above; `make handoff` wrote every view (27 files) with
+its LEF and netlist checks passing at all levels and the timing view checks
+failing at the stager and the top.
+
+To rebuild the hand-off views from a routed build: `make handoff`
+(`HANDOFF_OUT` sets the folder, `build/handoff` by default), then
+`make handoff-cases` for the checks' bad cases.
 
 ## Using the repository
 
