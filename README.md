@@ -39,7 +39,9 @@ chain of buffers (setup -25.3 ps inside) and five slew pins remain (worst
 0.382 ns). The top gives `SIGNOFF OPEN` on the eight-iteration database
 (figures below). The south quadrants now stand on the die's south edge and
 the south channel is 7.1 um, which took the ring station off a two-row strip
-along the die's bottom (Floorplan page, Sizes).
+along the die's bottom (Floorplan page, Sizes). In run final-8 the
+partitions ran the flow of commit 801171c and the top that of 0d110f4
+(runs/index.rst gives each run's commit).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
