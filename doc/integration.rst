@@ -152,8 +152,9 @@ in the column, channels and strips.
 
 The block's static IR drop limit is 2% per rail at 2 mW per SRAM, shared as
 1.5% for the top and 0.5% for each partition. The drop in your grid adds to
-it. In run final-6 the block drew 161.5 mW in the testbench's sustained
-workload, and the top's drop was 0.455% on ``VDD`` and 0.427% on ``VSS``.
+it. In run final-8 the block drew 161.3 mW in the testbench's sustained
+workload, and the top's drop was 0.432% (on the top routed with eight
+iterations; final-6: 0.455% on ``VDD`` and 0.427% on ``VSS``).
 
 Clocks
 ------
@@ -360,11 +361,13 @@ partitions, or between a partition and the top's registers, takes one
 cycle. Port budgets count from the mean clock arrival at the partition's
 registers, and clock budgets from the ``core_clk`` pin of the block.
 
-The last column gives the figures of run final-6, the latest finished run,
-which still had the stager's clock pin on its west edge and a trunk from the
-root to each partition, while run final-7 on the clock tree described under
-Clocks is being made now. Clock figures in that column are at SS unless FF
-is named.
+The last column gives the figures of run final-8: the partitions' sign-off
+runs, and for the top and the flat figures a top routed with only eight
+iterations of detailed routing, which still has 1,475 routing violations
+(see the README's Open list), so the top's and the flat figures are not
+those of a clean routing. Clock figures in that column are at SS unless FF
+is named. The clock budgets follow the clock table, which sets them by
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +376,7 @@ is named.
    * - Budget
      - Figure (ps)
      - Reason
-     - Run final-6
+     - Run final-8
    * - quadrant inputs: from the stager, and ``rst_n``, ``cg_override``,
        ``scan_en``, ``scan_mode``, ``scan_in`` from the top
      - input 670 max, 0 min
@@ -393,15 +396,17 @@ is named.
        ``q*_sl_rd_data*``
      - input 670 max, 0 min
      - as the quadrant's inputs
-     - setup -39.7 ps at ``q2_sl_rd_data0[4]``, 18 endpoints, all
-       ``u_quadrant2``'s slice read data. Hold met.
+     - met; hold met (+4.5 ps at FF over the stager). The stager's
+       internal setup misses by 25.3 ps inside ``u_slice``.
    * - stager outputs to the quadrants: ``q*_bc_*``, ``q*_wb_*``,
        ``q*_pl_*``, ``q*_sl_rd_valid``, ``q*_sl_rd_addr*``,
        ``q*_sl_rd_half``, ``q*_sl_wr_*``
      - output 670 max, -30 min
      - as the quadrant's outputs
-     - setup -35.3 ps at ``q2_bc_b[44]``, 12 of the stager's 1,394 output
-       endpoints. Flat hold -0.6 ps at FF on the hop to ``u_quadrant1``.
+     - setup -12.1 ps at ``q0_bc_b[10]``, 4 of the stager's 1,394 output
+       endpoints. Flat: the hops from the stager to the quadrants have
+       setup and hold to spare (hold 92.6 ps or more at SS, 28.7 ps or more
+       at FF).
    * - stager inputs from the top: ``cfg_rd_limit``, ``ld_*``, ``mma_*``,
        ``st_*``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
      - input 670 max, 0 min
@@ -435,37 +440,36 @@ is named.
        delay starts at the pin
      - 5
    * - root to each partition's clock pin
-     - 180, within 10
-     - With the 40 ps above it makes the 220 ps of source latency with
-       which each partition is closed. The spread keeps the hops as their
-       port budgets assume.
-     - stager 246, quadrants 378 to 435, spread 189
+     - stager 220, quadrants 290, within 15
+     - Each partition's flops are to land 500 ps after the block's pin; the
+       stager's own tree is the longer (its pin is budgeted early), the
+       quadrant's the shorter.
+     - stager 259, quadrants 333 to 354
    * - partition pin to its flops
-     - 280, within 20
-     - With the 220 ps above it puts the partition's flops 500 ps after
-       the block's pin, level with the top's.
-     - stager 264 to 348 (mean 304), quadrants 185 to 214 (means 197 to
-       199)
+     - stager 300 within 40, quadrants 220 within 20
+     - With the pin budgets above it puts every partition's flops 500 ps
+       after the block's pin, level with the top's.
+     - stager 240 to 310 (mean 277), quadrants 185 to 212 (mean 197)
    * - partition pin to its SRAM clock pins
-     - 250, within 10
+     - stager 270, quadrants 190, within 10
      - 30 ps ahead of the flops, because the SRAM inputs need 50 ps of hold
        at every corner. The advance falls to about 16 ps at FF, so one hold
        buffer is budgeted per SRAM input.
-     - stager 268 to 285, 26 ahead (13 at FF). Quadrants 151 to 170, 38
+     - stager 233 to 258, 30 ahead (15 at FF). Quadrants 151 to 168, 38
        ahead (17 at FF).
    * - ``core_clk`` pin to the top's flops
      - 500, within 20
-     - level with the partitions' flops (40 + 180 + 280)
-     - 507 to 665 (mean 529)
+     - level with the partitions' flops
+     - 415 to 540 (mean 519)
    * - insertion delay, worst sink, 5% late derate
      - 550
      - the segments above with derate, 50 ps inside the specification's
        limit of 600 ps
-     - 709 at SS, 431 at FF
+     - 610 at SS, 390 at FF
    * - skew over all flops and SRAM clock pins, flat
      - 80
      - 20 ps inside the specification's limit of 100 ps
-     - 158 at SS, 137 at FF
+     - 158.5 at SS, 103.6 at FF
 
 The port budgets stand in each partition's constraints and its sign-off
 configuration, and the clock budgets in the clock table script.
