@@ -61,7 +61,7 @@ ci:
 # their runs), then the project's own scripts. Every goal runs, and the failed ones are listed.
 # The partitions' runs go on while the top is built, on SIGNOFF_SIDE_CORES jobs each, and the
 # project's scripts while the top's run goes on: one after the other, the whole took longer
-# than a working session allows.
+# than a working session allows. The check of the top's M4.W.3 markers reads the top's run.
 SIGNOFF_PARTITION_GOALS ?= signoff-mxu_quadrant signoff-mxu_stager
 SIGNOFF_GOALS ?= scan-shift scan-cases pin-access-cases \
 	flat-timing clock-table level-reports reports-cases handoff handoff-cases
@@ -85,5 +85,9 @@ signoff:
 	done; \
 	wait $$top || failed="$$failed signoff-mxu"; \
 	echo "signoff: signoff-mxu"; cat build/signoff-mxu.log; \
+	for goal in bank-markers bank-markers-cases; do \
+		echo "signoff: $$goal"; \
+		$(MAKE) --no-print-directory $$goal || failed="$$failed $$goal"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every goal passed"

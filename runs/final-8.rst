@@ -179,7 +179,11 @@ Static drop 0.432% (limit 1.5%), power 161.3 mW for the whole design, the clock 
 hold between the clocks pass. The top's drc run gave no note that it took the banks as their
 LEF pins, although ``signoff/mxu.toml`` names the banks' LEF under ``[[macro]]``; all 275
 ``M4.W.3`` markers (352 marker shapes over the 98 windows) lie within 2.5 um of a bank's
-outline, placed from each partition's origin and orientation (a throwaway script, not kept).
+outline, placed from each partition's origin and orientation. That measure is now the
+project's stand-in check, ``make bank-markers`` (``scripts/bank_markers.tcl``), run on this
+database after the session's sign-off run: it passes (all 352 marker shapes within 2.5 um of
+one of the 12 banks) and fails on its bad case, a marker 65.8 um from every bank
+(``make bank-markers-cases``).
 
 The project's scripts on the same database (``FLOW_BUILD`` set to its folder):
 

@@ -79,3 +79,26 @@ reports-cases:
 		fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "reports cases: PASS"; else echo "reports cases: FAIL"; exit 1; fi
+
+# Place the top's M4.W.3 markers against the banks, and fail on a marker far from every bank
+# It reads the top's sign-off DRC reports, so run it after make signoff-mxu.
+BANK_MARKERS_DRC ?= $(or $(FLOW_SIGNOFF),build/signoff)/mxu/drc
+bank_markers = env -u BANK_MARKERS_EXTRA BANK_MARKERS_BUILD=$(FLOW_BUILD) BANK_MARKERS_DRC=$(BANK_MARKERS_DRC) $(1) \
+	timeout $(REPORTS_TIMEOUT) $(REPORTS_OPENROAD) -exit -no_init -no_splash scripts/bank_markers.tcl
+
+.PHONY: bank-markers bank-markers-cases
+bank-markers:
+	@mkdir -p $(REPORTS_OUT)
+	@$(call bank_markers,) 2>&1 | grep -v '^\[' | tee $(REPORTS_OUT)/bank_markers.log; exit $${PIPESTATUS[0]}
+
+# Each case adds its markers to the design's own, and the check must fail
+bank-markers-cases:
+	@failed=0; for case in tests/cases/bank_markers/*.txt; do \
+		log=$(REPORTS_OUT)/bank_markers.$$(basename $$case .txt).log; mkdir -p $(REPORTS_OUT); \
+		$(call bank_markers,BANK_MARKERS_EXTRA="$$(grep -v '^#' $$case)") >$$log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q 'bank markers: FAIL' $$log; then \
+			echo "case bank_markers/$$(basename $$case .txt): failed as it must: $$(grep -m1 'bank markers: FAIL' $$log)"; \
+		else \
+			echo "case bank_markers/$$(basename $$case .txt): did not fail (exit $$status), see $$log"; failed=1; \
+		fi; \
+	done; exit $$failed

@@ -152,8 +152,9 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   into the stager's `load_tile` in both modes.
 - DRC `M4.W.3` at the banks inside the partitions, a `tool:` row: the top's
   sign-off run of final-8, with the banks' LEF named, still read them as
-  empty cells; all 275 markers lie within 2.5 um of a bank. No own check
-  stands in yet.
+  empty cells; all 275 markers lie within 2.5 um of a bank. `make
+  bank-markers` stands in: it fails on any such marker farther than 2.5 um
+  from every bank (passes on final-8, fails on its bad case).
 - Hand-off: the stager's views miss their own check by up to 37.2 ps and the
   top's by up to 54.4 ps (final-8); the partitions' views still carry a
   BUFx4 driving cell on their data inputs.
@@ -215,6 +216,7 @@ for the protocol models only, the Debian package `rumur`.
 | `make level-reports` | hold buffer area, SLVT share, utilization and channel widths |
 | `make handoff` | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for chip integration, each view checked as it is written |
 | `make handoff-cases` | each hand-off check on a bad view, which must fail |
+| `make bank-markers` | the top's DRC `M4.W.3` markers placed against the banks inside the partitions, after `make signoff-mxu`; `make bank-markers-cases` its bad case |
 | `make layout-view` | pictures of the routed levels without the supply grid, with the clock nets |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's scripts (hours) |
 | `GRT_DB=DB openroad -exit scripts/grt_probe.tcl` | a short global route of a database with the top's layer settings, to compare floorplans (not a sign-off figure) |
