@@ -146,7 +146,24 @@ parallel, the same global route's database was copied to a folder of its own and
 with eight iterations (``DETAILED_ROUTE_END_ITERATION=8`` on the command line, the routing
 stage's ORFS steps after the global route only), then taken through the final stage. Up to
 the eighth iteration both routings gave the same counts, as the fixed thread count makes
-them:
+them. The eight-iteration routing was made by hand, not by a goal of the Makefile, with
+the release clone's routing stage called on the copied folder (``DONT_USE_CELLS`` as the
+flow sets it):
+
+.. code-block:: text
+
+   cp -a BUILD/flow/mxu CAPPED/mxu   # after the routing stage's global route
+   ln -s BUILD/flow/mxu_quadrant BUILD/flow/mxu_stager CAPPED/
+   for stage in route final; do
+     make -f $FLOW_HOME/Makefile -f flow/flow.mk FLOW_BUILD=CAPPED flow_level=mxu \
+       DESIGN_CONFIG=flow/mxu/config.mk RESULTS_DIR=CAPPED/mxu LOG_DIR=CAPPED/mxu/logs \
+       REPORTS_DIR=CAPPED/mxu/reports OBJECTS_DIR=CAPPED/mxu/objects NUM_CORES=7 \
+       flow-stage flow_stage=$stage 'flow_steps.route=do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+       DETAILED_ROUTE_END_ITERATION=8
+   done
+
+Its sign-off ran as ``signoff run signoff/mxu.toml --record -j 8 --out build/signoff/mxu
+-D flow_build=CAPPED`` and the scripts with ``FLOW_BUILD=CAPPED``. The counts:
 
 .. code-block:: text
 
