@@ -60,6 +60,7 @@
    "+test=random +seed=3",
    "+test=random +seed=4",
    "+test=reset_core",
+   "+test=reset_short",
    "+test=reset_ring",
    "+test=ordering",
    "+test=models",

@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=reset_core",
+      "+test=reset_short",
       "+test=reset_ring",
       "+test=ordering",
       "+test=store_latency",

@@ -124,8 +124,10 @@ First review
    * - R16
      - Ports stayed active for up to three edges after ``rst_n`` fell.
      - minor
-     - Handshake outputs gated at the pins by the raw reset.
-     - ``test=reset_core`` (no transfer while ``rst_n`` is low)
+     - Handshake outputs gated at the pins by the raw reset and by the partitions'
+       registered reset.
+     - ``test=reset_core`` (no transfer while ``rst_n`` is low), ``test=reset_short``
+       (resets of one and two cycles)
    * - R17
      - A malformed release was dropped and the core waited for ever.
      - minor
@@ -233,9 +235,12 @@ again, and caught 28 of 30 and 18 of 20.
        a mask of ``slot_valid``, and each slot is written when it becomes valid.
 
 
-The quadrant's own sign-off run draws its own mutants in the quadrant's sources. Its check
-passes, and four of its mutants survive (run final-8, the same four as in final-7), none of
-them analysed in full or given a test yet, so each stays a known weakness of the bench:
+The quadrant's own sign-off run draws its own mutants in the quadrant's sources. Four of
+them survived run final-8. The quadrant's mutant run on commit 4bfa06e with the working-tree
+bench changes caught 29 of 30 and 18 of 20 (bars 26 and 14). Mutant 16 is now caught by
+``test=reset_core``, and the other three are equivalent at the top's ports for the reasons
+below. The check cannot prove them, because it proves the quadrant alone with free inputs,
+and each reason rests on how the stager drives those inputs.
 
 .. list-table::
    :header-rows: 1
@@ -243,21 +248,64 @@ them analysed in full or given a test yet, so each stays a known weakness of the
 
    * - Mutant
      - Change
-     - What is known
+     - Outcome
    * - 3
-     - the clock gate model passes ``~clk & enable_latched`` for one PE's accumulator
-     - The accumulator would take its sum at the falling edge, half a cycle early. Whether a
-       read of that PE's accumulator can see the early value depends on the cycles between
-       its last accumulate and the read; not analysed.
+     - the clock gate model passes ``~clk & enable_latched`` for the accumulator of PE
+       (5, 0)
+     - Equivalent. That PE's ``acc`` and ``shadow`` are written half a cycle early, at the
+       falling edge, with the values they would take at the next rising edge, because every
+       input is launched at a rising edge. ``acc`` is read only inside the PE, on the same
+       gated clock. ``shadow`` is read outside it only by the writeback sample, which
+       changes only if the writeback of row 5 samples at an edge that also writes that
+       shadow. The stager never does that. The first writeback row samples one edge after
+       the swap lands, the eight rows are sampled long before the next swap one MMA later, a
+       preload into the shadow starts only after the last writeback row has been sent, and a
+       preload into ``acc`` does not write the shadow.
    * - 16
      - the quadrant's registered reset ``rst_n_q`` stuck at 1 for every register
-     - The operation valids only register the stager's valids, which the stager resets, so
-       they take 0 at the second reset edge; whether any PE register that the registered
-       reset clears can be read before it is written again was not analysed.
+     - Caught by ``test=reset_core`` (one-cycle core resets at six successive cycles after
+       a store through an idle unit is accepted, each followed by a load slice in the first
+       cycle after the reset). A one-cycle ``rst_n`` holds the partitions in reset for three
+       edges. Without its own reset the quadrant still holds the abandoned store's bank read
+       when the stager leaves reset, so the stager takes it as a returned slice and raises
+       ``l2w_valid`` with no store pending. The case rests on the Interface page setting no
+       minimum length for ``rst_n``. With a reset of three cycles or more the stager's reset
+       outlasts the quadrant's slice read pipeline and the mutant survives.
    * - 90
-     - ``rst_n_q`` stuck at 1 for the operation valids only
-     - As for mutant 20 of the top's draw: each valid registers a valid of the stager that is
-       itself reset, and takes 0 at the second reset edge. Not yet written down as a proof.
+     - ``rst_n_q`` stuck at 1 in the reset of ``pl_valid_q`` only
+     - Equivalent, and the same change as mutant 20 of the top's draw. ``pl_valid_q``
+       registers the stager's ``pl_valid``, which the stager resets at the same edges, and
+       every core reset holds both partitions in reset for at least two edges, because the
+       synchronizer releases two edges after ``rst_n`` rises. The register therefore differs
+       only in the cycle after the first reset edge, where it adds one bank read, since
+       ``preload1_valid`` is reset at the second edge. That read reaches only
+       ``preload_data`` and ``sl_rd_data0`` and ``sl_rd_data1`` while their valids are low,
+       and every later preload or slice read makes its own read first. At the quadrant's
+       own ports it shows only on ``sl_rd_data0`` and ``sl_rd_data1`` while
+       ``sl_rd_valid_out`` is 0, which the specification leaves undefined.
    * - 100
-     - ``!preload2_to_acc`` stuck at 1 in one PE's preload shadow
-     - Not analysed.
+     - ``!preload2_to_acc`` stuck at 1 in the preload of the shadow of PE (3, 1)
+     - Equivalent. Whenever a preload of row 3 goes to ``acc`` (``swapped`` = 1), the mutant
+       also writes it into that PE's shadow. ``swapped`` is 1 either after reset, when the
+       shadow holds nothing that is read, or after a swap beat, when the shadow holds the
+       finished result until its writeback. The first preload row leaves no earlier than
+       four cycles after the swap beat is decided (``PRELOAD_SETTLE``) and the first
+       writeback row six cycles after it (``WRITEBACK_WAIT``), so a preload row leaves at
+       most two cycles ahead of the writeback row of the same PE row. The preload writes at
+       ``P+3`` and the writeback samples at ``P+1``, so row 3's write lands at the earliest
+       at the edge of its writeback sample, which takes the old value. The extra value is
+       never read afterwards. The preloaded MMA starts next, from ``acc`` and without
+       writing the shadow, and the next swap or preload into the shadow replaces the value
+       before a writeback or an initialization reads it. ``test=ordering`` now runs this
+       timing (an MMA on another tile offered at 15 points around the end of the previous
+       one), which includes the same-edge case.
+
+Core resets of one or two cycles failed on the design of commit 4bfa06e. ``test=reset_short``
+gives resets of one and two cycles late in a store and along a tile load. An abandoned store
+was written to the L2 at the third edge after ``rst_n`` fell, when ``rst_n`` was already high
+again, and an abandoned tile load's read requests were accepted after the reset. The
+handshake outputs were gated by ``rst_n`` only while it was low, and the stager's registers
+take their reset values only at the third edge after ``rst_n`` falls. The pin gate now also
+takes the partitions' registered reset, which stays low until the partitions' registers are
+reset. ``test=reset_short`` failed on the old top (26 errors, the first an unexpected L2
+write at 1273.5 ns) and passes on the new one, and it is in every level's bench selection.

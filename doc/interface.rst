@@ -179,8 +179,10 @@ at the SS corner, in ``func``.
 
 Every output comes from a register through buffers and at most one gate.
 ``cmd_ready``, ``l2r_req_valid``, ``l2r_rsp_ready``, ``l2w_valid`` and
-``tok_release`` are gated at the pins by ``rst_n``, and ``ring_out`` by
-``ring_rst_n``, so they are low from the moment the reset is asserted.
+``tok_release`` are gated at the pins by ``rst_n`` and by the partitions'
+registered reset, and ``ring_out`` by ``ring_rst_n``. They are low from the
+moment the reset is asserted until the partitions' registers hold their reset
+values, however short the reset.
 
 Commands
 --------

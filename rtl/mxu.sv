@@ -552,12 +552,16 @@ module mxu #(
     assign scan_link[0] = scan_in;
     assign scan_out     = scan_link[5];
 
-    // Gate the handshake outputs with the raw resets
-    assign cmd_ready     = sequencer_cmd_ready & rst_n;
-    assign tok_release   = sequencer_tok_release & {32{rst_n}};
-    assign l2r_req_valid = stager_l2r_req_valid & rst_n;
-    assign l2r_rsp_ready = stager_l2r_rsp_ready & rst_n;
-    assign l2w_valid     = stager_l2w_valid & rst_n;
+    // Gate the handshake outputs until the partitions are reset
+    // The raw reset closes the ports at once and the partitions' registered reset keeps them
+    // closed, since a reset of one or two cycles ends before the stager's registers clear.
+    logic ports_open;
+    assign ports_open    = rst_n & partition_rst_n;
+    assign cmd_ready     = sequencer_cmd_ready & ports_open;
+    assign tok_release   = sequencer_tok_release & {32{ports_open}};
+    assign l2r_req_valid = stager_l2r_req_valid & ports_open;
+    assign l2r_rsp_ready = stager_l2r_rsp_ready & ports_open;
+    assign l2w_valid     = stager_l2w_valid & ports_open;
     assign ring_out      = station_ring_out & ring_rst_n;
 
     // Drive the slice on both halves and enable the half that address bit 5 selects

@@ -624,6 +624,62 @@ module mxu_tb;
     cmd_gap_percent = saved_gap;
   endtask
 
+  // Pulse the core reset at each of the given steps of a store through an idle unit
+  // A one-cycle reset holds the partitions in reset for three edges only, fewer than the
+  // quadrant's slice read pipeline, so each quadrant must clear that pipeline itself.
+  task automatic short_reset_store(bit [47:0] base, int unsigned low_cycles, int unsigned first_step,
+                                   int unsigned last_step);
+    int unsigned saved[6];
+    string span;
+    bit [47:0] line;
+    bit column;
+    bit [2:0] index;
+    span = low_cycles == 1 ? "one cycle" : $sformatf("%0d cycles", low_cycles);
+    saved = '{cmd_gap_percent, req_ready_percent, rsp_gap_percent, write_ready_percent, latency_min, latency_max};
+    set_ports(0, 100, 0, 100, 5, 25);
+    for (int step = first_step; step <= last_step; step++) begin
+      line = base + 48'(64 * step);
+      column = step % 2;
+      index = 3'(step % 8);
+
+      // Fill the slice and let the unit go idle
+      send(slice_command(0, column, 4'd6, index, line));
+      sync();
+
+      // Reset the given number of cycles after the store is accepted
+      send(slice_command(1, column, 4'd6, index, line + 48'h1000));
+      while (program_queue.size() != 0) @(negedge core_clk);
+      wait_cycles(step);
+      core_reset($sformatf("for %s at step %0d of a store", span, step),
+                 low_cycles, slice_command(0, !column, 4'd7, index, line + 48'h20), 0);
+
+      // Store the slice loaded in the first cycle after the reset
+      send(slice_command(1, !column, 4'd7, index, line + 48'h2000));
+      sync();
+    end
+    set_ports(saved[0], saved[1], saved[2], saved[3], saved[4], saved[5]);
+  endtask
+
+  // Pulse the core reset at each of the given steps of a tile load through an idle unit
+  task automatic short_reset_load(bit [47:0] base, int unsigned low_cycles, int unsigned first_step,
+                                  int unsigned last_step);
+    string span;
+    span = low_cycles == 1 ? "one cycle" : $sformatf("%0d cycles", low_cycles);
+    for (int step = first_step; step <= last_step; step++) begin
+      send(load_tile_command(step % 2, 0, 1, base + 48'(512 * step)));
+      while (program_queue.size() != 0) @(negedge core_clk);
+      wait_cycles(step);
+      core_reset($sformatf("for %s at step %0d of a tile load", span, step),
+                 low_cycles, load_tile_command(0, 1, 1, base + 48'h8000), 0);
+
+      // Multiply the tiles loaded after the reset and store one row
+      send(load_tile_command(1, 1, 1, base + 48'h8200));
+      send(mma_command(4'd8, 1, 1, 1, 0, 1));
+      send(slice_command(1, 0, 4'd8, 3'(step % 8), base + 48'hA000 + 48'(32 * step)));
+      sync();
+    end
+  endtask
+
   // Assert the ring reset alone
   // Keep the read limit in force until the reset ends, because the defaults reach the core domain only after it.
   task automatic ring_reset(string when, int unsigned ring_cycles);
@@ -812,6 +868,9 @@ module mxu_tb;
       sync();
     end
 
+    // Reset for one cycle while a store reads the banks
+    short_reset_store(POOL_BASE + 48'h8000, 1, 0, 5);
+
     // Reset with everything in flight, then a load slice in the first cycle
     load_operands(OPERAND_BASE + 48'h2000);
     clear_tiles();
@@ -828,6 +887,19 @@ module mxu_tb;
     random_traffic(80);
     sync();
     check_tiles();
+    check_status("at the end");
+  endtask
+
+  // Core resets of one and two cycles late in a store and along a tile load
+  task automatic run_reset_short();
+    set_ports(0, 100, 0, 100, 5, 25);
+    load_operands(OPERAND_BASE);
+    clear_tiles();
+    sync();
+    for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
+      short_reset_store(POOL_BASE + 48'h8000 + 48'(low_cycles * 'h4000), low_cycles, low_cycles == 1 ? 6 : 0, 11);
+      short_reset_load(OPERAND_BASE + 48'h1000 + 48'(low_cycles * 'h1_0000), low_cycles, 0, 23);
+    end
     check_status("at the end");
   endtask
 
@@ -1122,6 +1194,18 @@ module mxu_tb;
     send(mma_command(4'd10, 1, 1, 0, 1, 1));
     for (int i = 0; i < 8; i++) send(slice_command(1, 0, 4'd8, 3'(i), ORDER_BASE + 48'hC000 + 48'(32 * i)));
     sync();
+
+    // MMA on another tile offered as the last MMA ends, so its preload runs beside the writeback
+    $display("%0.1f ns: preloads beside the writeback after a swap beat", $realtime);
+    for (int gap = 56; gap <= 84; gap += 2) begin
+      send(mma_command(4'd1, 0, 0, 1, 1, 1));
+      while (program_queue.size() != 0) @(negedge core_clk);
+      wait_cycles(gap);
+      send(mma_command(4'd2, 1, 1, gap % 4 == 0, 1, 0));
+      store_tile(4'd1, 0, ORDER_BASE + 48'hE000 + 48'(256 * (gap - 56)));
+      store_tile(4'd2, 1, ORDER_BASE + 48'hE100 + 48'(256 * (gap - 56)));
+      sync();
+    end
 
     // Chained MMAs, and MMAs broken by a slice on their tile
     $display("%0.1f ns: chains broken by slices", $realtime);
@@ -1579,6 +1663,7 @@ module mxu_tb;
       "random": run_random();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
+      "reset_short": run_reset_short();
       "ordering": run_ordering();
       "models": run_models();
       "store_latency": run_store_latency();
