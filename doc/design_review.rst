@@ -236,8 +236,8 @@ again, and caught 28 of 30 and 18 of 20.
 
 
 The quadrant's own sign-off run draws its own mutants in the quadrant's sources. Four of
-them survived run final-8. The quadrant's mutant run on commit 4bfa06e with the working-tree
-bench changes caught 29 of 30 and 18 of 20 (bars 26 and 14). Mutant 16 is now caught by
+them survived run final-8. The quadrant's mutant run on commit ea18d98 caught 29 of 30 and
+18 of 20 (bars 26 and 14). Mutant 16 is now caught by
 ``test=reset_core``, and the other three are equivalent at the top's ports for the reasons
 below. The check cannot prove them, because it proves the quadrant alone with free inputs,
 and each reason rests on how the stager drives those inputs.
