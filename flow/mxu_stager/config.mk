@@ -67,9 +67,14 @@ export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 20
 
 # Routing
-# Each scan output gets its buffer before global routing, once the chains are stitched, and
-# the layers are derated less than the platform does.
+# Each scan output gets its buffer before global routing, once the chains are stitched, wide
+# nets are split and long wires buffered, and the layers are derated less than the platform
+# does.
 export PRE_GLOBAL_ROUTE_TCL = flow/mxu_stager/route.tcl
+# Nets over this many loads are split by placement, and wires over this length (um) get
+# repeaters, before global routing (flow/mxu_stager/route.tcl)
+export MXU_FANOUT_SPLIT = 64
+export MXU_MAX_WIRE_LENGTH = 90
 
 # Scan
 # Each chain ends on the flop nearest its scan_out pin on the west edge (flow/common/scan_stitch.tcl)

@@ -6,12 +6,21 @@
 # derating that cut overflowed by 2,331 on the clock tree's database, at 10% by 39.
 set_global_routing_layer_adjustment M2-M6 0.10
 
-# Split wide nets in the repair after global routing
+# Split wide nets by placement
 # One select net of the slice, a BUFx10 driving 93 pins, left 15 pins at 0.3205 to 0.3265 ns
 # of slew at SS after routing (limit 0.32), where the repair on global-route parasitics had
-# met it with its 25% margin (run final-7). At most 32 loads a driver keeps each part short.
-# The limit is the flow's only: sign-off reads its own constraints.
-set_max_fanout 32 [current_design]
+# met it with its 25% margin (run final-7). A fanout bound of 32 in that repair cured it but
+# strung another select net into a chain of twelve buffers (run final-8). Each net over 64
+# loads now gets a buffer for each group of neighbouring loads (flow/common/fanout_split.tcl).
+source flow/common/fanout_split.tcl
+
+# Buffer long wires
+# Five pins stood at up to 0.382 ns of slew after routing, each at the end of a net of about
+# 130 um from x 57 to 77 um to u_port1's or u_port3's gates at x 188 to 191 um, round the
+# keep-out, on one BUFx5 or BUFx3 (run final-8). No wire is left longer than
+# MXU_MAX_WIRE_LENGTH here, on the placement's parasitics, before global routing.
+repair_design -max_wire_length $::env(MXU_MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Buffer the scan outputs
 source flow/common/scan_ports.tcl
