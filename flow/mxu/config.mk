@@ -60,9 +60,10 @@ export MXU_EAST_STRIP = 4
 export MXU_CHANNEL = 6
 # The south quadrants' south edge: the south channel is then 7.1 um (flow/mxu/macro_place.tcl)
 export MXU_SOUTH_EDGE = 1.35
-# Parts of the channels beside the stager without rows, pairs of x from and to in um
-# (flow/mxu/macro_place.tcl). Rows stay from x 131 to 142 um for the clock tree's hubs.
-export MXU_CHANNEL_ROUTE_ONLY = 95 131 142 175
+# Parts of the channels north and south of the stager without rows, pairs of x from and to
+# in um (flow/mxu/macro_place.tcl). Rows stay from x 131 to 142 um for the clock tree's hubs.
+export MXU_NORTH_ROUTE_ONLY = 95 131 142 175
+export MXU_SOUTH_ROUTE_ONLY = 95 131 142 175
 export MXU_MAX_CHANNEL = 12
 
 # Keep-out, x1 y1 x2 y2 in the stager's own frame
@@ -124,6 +125,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # and then on a global route's parasitics.
 export MXU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MXU_FLOW)/cts_pre.tcl
+# The tree builder's own rule on the root nets of the trees below the taps and the ring clock
+# (flow/mxu/cts_pre.tcl): none, root_only (its default), half or full
+export MXU_CTS_NDR = none
 export POST_CTS_TCL = $(MXU_FLOW)/cts_post.tcl
 export MXU_CTS_GLOBAL_ROUTE = 1
 # The tree stage's global route takes the routing stage's layers, which the flow clears here

@@ -74,5 +74,12 @@ lappend clock_nets [[[$block findBTerm ring_clk] getNet] getName]
 # Build the tree below the taps only
 # cts.tcl reads CTS_ARGS after this hook. With -clk_nets the tree builder leaves the trunks
 # alone; without it, it buffers them again.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets]]
+# The tree builder gives the root net of every tree it builds a rule of its own (double
+# spacing, CTS_NDR_*) unless told otherwise: below each tap that net runs from the tap's
+# first buffer to its first level of BUFx12, and the taps of the groups from x 40 to 80 um in
+# both channels put those rules and buffers round x 60 um. Of the 1,475 markers left after
+# eight iterations of detailed routing, 1,068 lay at x 60 to 70 um in the two channels, and
+# those tap nets were among the nets with the most (run final-8). MXU_CTS_NDR sets the rule.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -apply_ndr $::env(MXU_CTS_NDR) -clk_nets [join $clock_nets]]
 puts "cts: [llength $::mxu_taps] taps"

@@ -76,10 +76,10 @@ odb::dbObstruction_create $block [$tech findLayer M7] \
 # stand (flow/mxu/trunk.tcl).
 source flow/common/rows.tcl
 set cut 0
-foreach {from to} $::env(MXU_CHANNEL_ROUTE_ONLY) {
-    set route_x1 [expr {round($from * $dbu)}]
-    set route_x2 [expr {round($to * $dbu)}]
-    foreach quadrant {u_quadrant0 u_quadrant2} {
+foreach {quadrant spans} [list u_quadrant0 $::env(MXU_NORTH_ROUTE_ONLY) u_quadrant2 $::env(MXU_SOUTH_ROUTE_ONLY)] {
+    foreach {from to} $spans {
+        set route_x1 [expr {round($from * $dbu)}]
+        set route_x2 [expr {round($to * $dbu)}]
         set box [[$block findInst $quadrant] getBBox]
         set stager_box [$stager getBBox]
         if {[$box yMin] > [$stager_box yMax]} {
@@ -92,7 +92,7 @@ foreach {from to} $::env(MXU_CHANNEL_ROUTE_ONLY) {
         incr cut [cut_rows_in_box $block $route_x1 $channel_y1 $route_x2 $channel_y2]
     }
 }
-puts "top floorplan: $cut channel rows cut over x $::env(MXU_CHANNEL_ROUTE_ONLY) um"
+puts "top floorplan: $cut channel rows cut, north over x $::env(MXU_NORTH_ROUTE_ONLY), south over x $::env(MXU_SOUTH_ROUTE_ONLY) um"
 
 # Cut the rows under the south quadrants, east of the west column
 set south_box [[$block findInst u_quadrant2] getBBox]

@@ -38,8 +38,10 @@ proc ::mxu_clock_root {} {
 }
 
 # Move a point along a channel back out of the parts without rows, towards a given x
-proc ::mxu_row_x {x towards} {
-  foreach {from to} $::env(MXU_CHANNEL_ROUTE_ONLY) {
+proc ::mxu_row_x {x towards y} {
+  set stager_box [[[ord::get_db_block] findInst u_stager] getBBox]
+  set spans [expr {$y > [ord::dbu_to_microns [$stager_box yMax]] ? $::env(MXU_NORTH_ROUTE_ONLY) : $::env(MXU_SOUTH_ROUTE_ONLY)}]
+  foreach {from to} $spans {
     if {$x > $from && $x < $to} {
       return [expr {$towards < $x ? $from - 0.5 : $to + 0.5}]
     }
@@ -54,7 +56,7 @@ proc ::mxu_row_chain {name net from_x y to_x step master} {
   set x $from_x
   while {abs($to_x - $x) > $step} {
     set next [expr {$to_x > $x ? $x + $step : $x - $step}]
-    set moved [::mxu_row_x $next $x]
+    set moved [::mxu_row_x $next $x $y]
     if {abs($moved - $x) < 1.0 || abs($moved - $x) > $step + 1.0} {
       error "trunk: no row for $name between x $x and $next um"
     }
@@ -136,7 +138,7 @@ proc ::mxu_trunk {name end_x end_y} {
   set x $end_x
   while {abs($x - $column_x) > $step} {
     set x [expr {$x > $column_x ? $x - $step : $x + $step}]
-    lappend points [list [::mxu_row_x $x $end_x] $end_y]
+    lappend points [list [::mxu_row_x $x $end_x $end_y] $end_y]
   }
   set y $end_y
   while {abs($y - $port_y) > $step} {
