@@ -473,6 +473,13 @@ channel. The tree is built by the clock tree hooks (``flow/mxu/cts_pre.tcl``,
   M4 to M7. The trunks of the top's own groups keep the default rule: with the rule on all
   73 trunk nets, a global route of the tree stage dropped it again on the congested ones
   (``GRT-0273``) and took three times as long.
+* The trees that the tree builder makes below the taps and on ``ring_clk`` get no rule
+  either (``MXU_CTS_NDR``). By default it gives each tree's root net double spacing, and the
+  taps of the groups from x 40 to 80 um put those nets and their first BUFx12s round x 60 um
+  in both channels beside the stager. After eight iterations of detailed routing in run
+  final-8, 1,068 of the 1,475 markers left lay there, at x 60 to 70 um. Without the rule, the
+  routing stage's global route overflowed by 231 instead of 572 on the same partitions (run
+  final-9 T1).
 * The top's own registers are grouped where the placer left them: the column in bands of
   44 um, the rest in cells of 40 x 20 um. Each group's tap ends a trunk along the column and
   its row, and the tree builder builds only below the taps and on ``ring_clk``. A delay line
