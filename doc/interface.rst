@@ -182,7 +182,8 @@ Every output comes from a register through buffers and at most one gate.
 ``tok_release`` are gated at the pins by ``rst_n`` and by the partitions'
 registered reset, and ``ring_out`` by ``ring_rst_n``. They are low from the
 moment the reset is asserted until the partitions' registers hold their reset
-values, however short the reset.
+values, however short the reset. The gate's reset input comes from the partitions'
+reset register through one inverter, since the register has only an inverted output.
 
 Commands
 --------

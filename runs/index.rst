@@ -565,3 +565,58 @@ from place-4 on it is the commit of the flow that ran.
      - 1,475 after 8 iterations
      - 2,689.0
      - final-8
+   * - final-9 S1
+     - 5d761c7
+     - ``mxu_stager``
+     - global route; detailed routing at 1 marker from its 45th iteration, not finished
+     - +20.3
+     - 0
+     - +1.2
+     - 0
+     - 1 after 52 iterations
+     - 4,871 (design area at global route)
+     - final-9
+   * - final-9 Q1
+     - ea18d98
+     - ``mxu_quadrant``
+     - sign-off PASS, 28 of 28, on the RTL with the short-reset fix
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-9
+   * - final-9 T1
+     - f5cc3a1 (flow), 4bfa06e (RTL)
+     - ``mxu``
+     - six iterations of detailed routing, stopped; on final-8's partitions
+     - -36.6
+     - -0.15
+     - +12.2
+     - 231
+     - 2,192 after 6 iterations
+     - 
+     - final-9
+   * - final-9 T2
+     - T1 with density 0.88
+     - ``mxu``
+     - global route, stopped
+     - -139.4
+     - -17.5
+     - 
+     - 212
+     - 
+     - 
+     - final-9
+   * - final-9 T3
+     - f5cc3a1, rows cut from x 56 to 93 um
+     - ``mxu``
+     - global placement failed (``GPL-0305``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final-9

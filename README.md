@@ -14,11 +14,28 @@ with twelve `fakeregfile_64x64` SRAMs.
 
 ## Status
 
-The RTL is complete at full size, passes its testbench and is frozen at
-commit 1485244: a later RTL change needs a reason from a report, a review or
-a failing test. Every level has its clock tree and scan chains. Only
-`SIGNOFF PASS` from `signoff` counts, and every measured miss stands in
-`signoff/pending` with its figure.
+The RTL is complete at full size and passes its testbench. It was frozen at
+commit 1485244; the one change since, at ea18d98, keeps the top's handshake
+outputs gated until the partitions have taken their reset, for the failing
+bench run `test=reset_short` (resets of one and two cycles). Every level has
+its clock tree and scan chains. Only `SIGNOFF PASS` from `signoff` counts,
+and every measured miss stands in `signoff/pending` with its figure.
+
+Run final-9 (run record final-9) took three steps. The short-reset miss was
+fixed in the top's RTL, and the quadrant's sign-off on the new RTL gave
+`SIGNOFF PASS` again, with the same figures. The stager's fanout bound was
+replaced by splitting wide nets by placement and buffering long wires: at
+global route after repair it stood at +20.3 ps of setup with no overflow,
+but its detailed routing kept one marker at the keep-out's north-east corner
+from its 44th iteration on, beside a column of repeaters that the repairs had
+stacked there, and had not ended when the session closed. The stager
+therefore has no new routed database, and its figures below are final-8's.
+The tree builder's rule on the roots of the top's tap trees was taken off:
+on final-8's partitions the top's global route then overflowed by 231
+instead of 572 and setup stood at -36.6 ps instead of -55.1 ps, but
+detailed routing still met its worst markers in the channels beside the
+stager (2,192 after six iterations, 2,596 in final-8), so the top's routing
+is still open and its figures below are final-8's.
 
 Run final-8 is the release run: `make signoff` from a clean clone with an
 empty build folder (run record final-8). It built both partitions from empty
@@ -32,7 +49,7 @@ scripts: the top's figures below come from that database, which still has
 release is not cut.
 
 The quadrant is signed off: `SIGNOFF PASS` with all 28 checks (final-8,
-the same figures as final-7). The stager gives `SIGNOFF OPEN` with 26 checks
+the same figures as final-7, and again in final-9 on the new RTL). The stager gives `SIGNOFF OPEN` with 26 checks
 passed: its scan chains now end at their pins and its `scan_out` misses are
 gone, but a fanout bound added in this run strung one select net into a
 chain of buffers (setup -25.3 ps inside) and five slew pins remain (worst
@@ -59,7 +76,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 | Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368%, stager 0.331%, top 0.432% | final-8 |
 | Power, workload | | quadrant 27.6 mW, stager 42.8 mW, whole design 161.3 mW | final-8 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (103 proved equivalent by the check this time) | top's sign-off run, final-8 |
+| Mutants | 26 of 30, 14 of 20 | top's draw: 28 of 30, 18 of 20 (103 proved equivalent by the check this time); quadrant's draw: 29 of 30, 18 of 20 (3, 90 and 100 equivalent by the arguments in the Design review page) | top's sign-off run, final-8; the quadrant's mutant run on ea18d98 |
 | Skew, insertion delay, flat | 100 ps, 600 ps | 158.5 ps and 610.2 ps at SS, 103.6 ps and 390 ps at FF (misses; the top's own flops spread from 415 to 540 ps, `doc/clock_table.rst`) | final-8 (eight-iteration routing) |
 | Setup and hold, flat, both modes | met | func: setup -120.3 ps at SS (TNS -5.4 ns, the sequencer's paths; -72.7 ps on the scan link from `u_quadrant1` to `u_quadrant2`), hold -8.0 ps at FF (the top into the stager's `load_tile`); shift: hold -8.0 ps at FF; misses | final-8 (eight-iteration routing) |
 
@@ -69,7 +86,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   findings of the first review and the three of the second.
 - Both Murphi protocol models (`make model`), with their four
   counterexamples replayed by the bench (`test=models`).
-- Reference model and the self-checking bench: eleven runs, all passing.
+- Reference model and the self-checking bench: twelve runs, all passing.
 - The full-size RTL of all three levels, with `DOT_DEPTH` set from the
   first synthesis, frozen at 1485244.
 - Constraints by level and mode, the flow scripts to GDS for every level on
@@ -101,7 +118,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   level), and the floorplan check in CI. Each fails on its bad cases, and the
   clock table's case must now break a limit with figures of its own, not only
   those that the design itself breaks.
-- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-8, the last from an empty build).
+- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-9; final-8 from an empty build, final-9 on the RTL of ea18d98).
 - The stager's clock slew, hold, scan input buffers, chains ending at their
   `scan_out` pins and detailed routing (0 violations), run final-8; its
   internal setup, met in final-7, misses again in final-8 (see Open).
@@ -110,7 +127,10 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   slot's line-walk flags, and the surviving ones are equivalent for the
   reasons in the Design review page, Surviving mutants.
 - Resets: each reset alone, in mid-traffic and with an access at the first
-  edge after it (`test=reset_core`, `test=reset_ring`).
+  edge after it (`test=reset_core`, `test=reset_ring`), and core resets of
+  one and two cycles late in a store and along a tile load
+  (`test=reset_short`, which failed on the top before commit ea18d98 and
+  passes since).
 - Integration notes (`doc/integration.rst`): placement, pins, keep-out,
   supplies, clocks, resets, scan, port timing and the partitions' budgets.
 - The top's structure, crossings, equivalence and RTL comparison checks (runs
@@ -129,7 +149,12 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   beside the stager at x 60 to 80 um, where the top's logic spilled from the
   west column is densest. LVS finds 92 short groups (VDD and VSS among them)
   and DRC the router's leftovers there. Final-6's top, on the old clock tree,
-  ended at 46.
+  ended at 46. Without the tree builder's rule on the tap trees' roots
+  (commit f5cc3a1, run final-9 T1) the global route overflowed by 231 and
+  detailed routing stood at 2,192 after six iterations, still densest at x 60
+  to 70 um and x 10 to 30 um in the channels beside the stager. Keeping the
+  top's cells out of the partitions' pin windows (rows cut from x 56 to
+  93 um) stopped the placer with `GPL-0305` and was not judged.
 - The top's logic (about 2,700 um2 with its buffers) still does not fit the
   12 um west column: the ring station now stays in the column since the
   south quadrants stand on the die's edge, but the sequencer spills into
@@ -143,10 +168,14 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   100 and 600. The partitions land together (their flops within about 70 ps,
   most of it the stager's own spread of 69.7 ps against 40), but the top's
   own flops spread from 415 to 540 ps after the pin: the tree stage balanced
-  them on a global route that the routed design did not follow.
-- The stager: setup -25.3 ps inside, from the fanout bound of this run (a
-  chain of twelve buffers on one select net; the bound comes out next), -12.1
-  ps on four outputs, and five slew pins on 130 um nets (worst 0.382 ns).
+  them on a global route that the routed design did not follow. In run
+  final-9 T1 a sequencer register already read 647.0 ps on the routing
+  stage's global route against the tree stage's target of 508.6 ps.
+- The stager (final-8): setup -25.3 ps inside, from the fanout bound (a
+  chain of twelve buffers on one select net), -12.1 ps on four outputs, and
+  five slew pins on 130 um nets (worst 0.382 ns). Commit 5d761c7 replaces
+  the bound and buffers the long wires; its run (final-9 S1) reached +20.3
+  ps at global route but did not finish detailed routing.
 - Flat timing (final-8): func setup -120.3 ps at SS and -72.7 ps on the scan
   link from `u_quadrant1` to `u_quadrant2`; hold -8.0 ps at FF from the top
   into the stager's `load_tile` in both modes.
@@ -158,8 +187,15 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 - Hand-off: the stager's views miss their own check by up to 37.2 ps and the
   top's by up to 54.4 ps (final-8); the partitions' views still carry a
   BUFx4 driving cell on their data inputs.
-- Four of the quadrant's own mutants survive without analysis (Design review
-  page, Surviving mutants).
+- The quadrant's surviving mutants 3, 90 and 100 are equivalent by the
+  arguments in the Design review page, Surviving mutants, which the mutant
+  check cannot prove, since it takes the quadrant alone with free inputs.
+- The stager's new flow (commit 5d761c7) has not been routed to the end: its
+  detailed routing held one M3 short at the keep-out's north-east corner
+  from its 44th iteration on (run final-9), beside a column of repeaters
+  that the repairs stacked at the east edge of the gap above the keep-out.
+  No level's flow has a repair stage for routing violations on the routed
+  database: the one tried (run record final-9) rerouted every net.
 
 ## Release 1.0
 
@@ -183,6 +219,10 @@ level reports and the reports' cases pass; flat timing and the clock table
 fail on the misses above; `make handoff` wrote every view (27 files) with
 its LEF and netlist checks passing at all levels and the timing view checks
 failing at the stager and the top.
+
+Run final-9 made no release run, since neither the stager nor the top has
+a new routed database; the table above still stands, the quadrant's row now
+on the RTL of ea18d98 as well.
 
 To rebuild the hand-off views from a routed build: `make handoff`
 (`HANDOFF_OUT` sets the folder, `build/handoff` by default), then
