@@ -148,6 +148,10 @@ export HOLD_SLACK_MARGIN = 20
 # Final
 # M8 and M9 get their resistance again for the drop analysis, and the partitions' layouts are
 # merged into the GDS, with the banks' cells left empty.
+# Reroute the nets at the detailed router's last markers, if any, on the routed database
+# (flow/common/route_eco.tcl)
+export MXU_ECO_TCL = $(MXU_PROJECT)/flow/common/route_eco.tcl
+export MXU_ECO_ROUTE_ITERATIONS = 20
 export PRE_FINAL_REPORT_TCL = $(MXU_FLOW)/final.tcl
 export ADDITIONAL_GDS = $(MXU_BUILD)/mxu_quadrant/6_final.gds $(MXU_BUILD)/mxu_stager/6_final.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*

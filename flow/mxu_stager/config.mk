@@ -82,4 +82,8 @@ export MXU_SCAN_END_AT_PORT = 1
 
 # Final
 # The banks have no layout, so the merged GDS leaves their cells empty
+# Reroute the nets at the detailed router's last markers, if any, on the routed database
+# (flow/common/route_eco.tcl)
+export MXU_ECO_TCL = flow/common/route_eco.tcl
+export MXU_ECO_ROUTE_ITERATIONS = 20
 export GDS_ALLOW_EMPTY = fakeregfile.*
