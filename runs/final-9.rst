@@ -101,6 +101,43 @@ global route of T1 a sequencer register's clock read 647.0 ps against the 508.6 
 of the tree stage: the top's own groups still lose their balance between the two global
 routes. T1 was stopped after its sixth iteration, to free the cores.
 
+The flops of T1's routing-stage database, grouped as the tree stage grouped them and timed at
+SS on the stored global routes, show how far the groups moved between the two global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (flops)
+     - tree stage's global route (ps)
+     - routing stage's global route, mean (ps)
+   * - ``w1`` (388)
+     - 460.0
+     - 577.5
+   * - ``w2`` (431)
+     - 467.1
+     - 598.2
+   * - ``w3`` (384)
+     - 477.4
+     - 605.1
+   * - ``c3_0`` (119)
+     - 491.8
+     - 544.9
+   * - ``c3_2`` (66)
+     - 583.4
+     - 386.5
+   * - ``c5_1`` (110)
+     - 494.3
+     - 552.1
+
+The partitions' pins read 255.1 ps (stager) and 325.7 to 338.4 ps (quadrants) there, so
+their flops come at about 520 to 540 ps with the views' insertion, while the column's three
+large groups, which hold most of the top's registers, read 70 to 95 ps later. The tree
+stage balanced the groups on its own global route, and the routing stage's global route,
+after the repair's 565 buffers and 292 resized cells, took the clock nets of the column on
+other paths. A balance that holds needs the clock nets routed, or at least fixed, before the
+signals' global route, or a second balancing pass on the routing stage's global route; the
+flow has neither yet.
+
 Of the cells that stand in the channels at x 60 to 70 um, 309 nets (249 in T1) join cells
 in the north channel to cells in the south one, each with a via stack to M7 at both ends
 to cross the stager, and the quadrants' and the stager's pin windows put about 176 partition
@@ -170,17 +207,31 @@ folder (commit 801171c), so its tree stage and everything after it ran again, wi
 inputs as final-8's release build. Sign-off on the RTL of ea18d98: ``SIGNOFF PASS``, 28
 checks, setup +27.1 ps, hold +6.6 ps, power 27.6 mW, as in final-8.
 
-Routing repair
---------------
+Routing repair stage
+--------------------
 
-A repair on the routed database was tried from a script outside the repository: it read the
-detailed router's last report, took the wires off the signal nets at its markers and ran the
-router again from the guides that the routed database keeps (26,431 of the stager's 26,443
-nets have them). On a copy of final-8's routed stager, with a report naming two nets at the
-keep-out corner, the router's first iteration took every net again and ended at 308 markers,
-and its later iterations were still running when the session closed. A repair of this kind
-costs the tail of a full detailed route, not a local one, so it was not made part of any
-level's flow.
+``flow/common/route_eco.tcl`` reads the detailed router's last report, takes the wires off
+the signal nets at its markers and runs the router again from the guides that the routed
+database keeps (26,431 of the stager's 26,443 nets have them). It runs in the final stage's
+ECO step (``MXU_ECO_TCL``), between the fill and the final report, and does nothing when the
+router left no marker. It was run once, on a copy of final-8's routed stager (0 markers) with
+a report naming two nets at the keep-out corner (``q2_bc_b[58]`` and ``u_slice/_0921_``),
+on 7 threads:
+
+.. code-block:: text
+
+   route eco: 1 markers after detailed routing, 2 nets
+   route eco: wires of 2 nets destroyed
+   [INFO DRT-0199]   Number of violations = 308.
+   [INFO DRT-0199]   Number of violations = 276.
+   [INFO DRT-0199]   Number of violations = 276.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   route eco: 0 markers after the repair
+
+The router's first iteration takes every net again, so the repair costs about 28 minutes on
+the stager, not a few. Commit b47a21c turns it on for the stager and the top, with 20
+iterations. Neither level's flow has run with it yet.
 
 Not run
 -------

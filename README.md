@@ -169,8 +169,9 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   most of it the stager's own spread of 69.7 ps against 40), but the top's
   own flops spread from 415 to 540 ps after the pin: the tree stage balanced
   them on a global route that the routed design did not follow. In run
-  final-9 T1 a sequencer register already read 647.0 ps on the routing
-  stage's global route against the tree stage's target of 508.6 ps.
+  final-9 T1 the column's three large groups of the top's registers read
+  577 to 605 ps on the routing stage's global route, against the tree
+  stage's target of 508.6 ps.
 - The stager (final-8): setup -25.3 ps inside, from the fanout bound (a
   chain of twelve buffers on one select net), -12.1 ps on four outputs, and
   five slew pins on 130 um nets (worst 0.382 ns). Commit 5d761c7 replaces
@@ -194,8 +195,10 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   detailed routing held one M3 short at the keep-out's north-east corner
   from its 44th iteration on (run final-9), beside a column of repeaters
   that the repairs stacked at the east edge of the gap above the keep-out.
-  No level's flow has a repair stage for routing violations on the routed
-  database: the one tried (run record final-9) rerouted every net.
+  The stager's and the top's final stages now reroute the nets at the
+  router's last markers (`flow/common/route_eco.tcl`); on a copy of
+  final-8's stager with two nets' wires taken off it routed clean in five
+  iterations (28 minutes), but neither level's flow has run with it yet.
 
 ## Release 1.0
 
