@@ -84,8 +84,9 @@ core-domain logic and feeds the partition reset register, whose output is
 the ``rst_n`` port of the stager and of each quadrant. Each partition
 registers its ``rst_n`` once more at its port. A partition therefore leaves
 reset two cycles after the top's sequencer. The handshake outputs are gated
-at the pins by the raw ``rst_n`` so that no transfer happens while the reset
-travels.
+at the pins by the raw ``rst_n`` and by the partition reset register, so that
+no transfer happens while the reset travels, even when ``rst_n`` rises again
+before the partitions' registers are reset.
 
 ``ring_rst_n`` enters a second ``mxu_reset_sync`` on ``ring_clk``. A third
 synchronizer carries the ring reset into the core domain (see Ring
