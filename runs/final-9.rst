@@ -199,6 +199,35 @@ and whether those at the corner come from it or from the repair after global rou
 buffers) was not separated. The next stager run buffers only the nets that crossed the gap
 at over 0.32 ns in final-8, or keeps the repeaters clear of the gap's east edge.
 
+A second stager run (S2, in a folder of its own, from synthesis) set the bound to 150 um on
+the command line (``MXU_MAX_WIRE_LENGTH=150``), above the 130 um of final-8's slew nets but
+below the tool's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stager, route stage
+     - S1 (90 um)
+     - S2 (150 um)
+   * - long wires buffered before global routing
+     - 562 nets, 605 buffers
+     - 49 nets, 77 buffers
+   * - slew pins the repair after global routing met
+     - 197, 209 buffers
+     - 69, 77 buffers
+   * - setup at the repair's end (SS)
+     - +20.3 ps
+     - +19.2 ps
+   * - overflow
+     - 0
+     - 0
+   * - ``wire*`` repeaters at x 95.5 to 96.1 um, y 11 to 19 um
+     - 19
+     - 2
+   * - detailed routing, markers after the first iterations
+     - 23,422 6,718 5,632 895 328 219 145 80
+     - 21,821 after the first; stopped in the second by the session's end
+
 Quadrant on the new RTL (Q1)
 ----------------------------
 
@@ -236,7 +265,7 @@ iterations. Neither level's flow has run with it yet.
 Not run
 -------
 
-* The stager's detailed routing of S1 did not end, so S1 has no final database, sign-off,
+* The stager's detailed routing of S1 did not end, nor did S2's, so S1 has no final database, sign-off,
   views or hand-off, and the stager's and the top's figures in the README stay final-8's.
 * The top was not built on the new RTL or on S1's partitions (M1 waited for the stager and
   was not started). No top sign-off, flat timing, clock table or hand-off was run.

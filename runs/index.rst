@@ -576,6 +576,17 @@ from place-4 on it is the commit of the flow that ran.
      - 1 after 52 iterations
      - 4,871 (design area at global route)
      - final-9
+   * - final-9 S2
+     - 962d06b, ``MXU_MAX_WIRE_LENGTH=150``
+     - ``mxu_stager``
+     - global route; detailed routing started, not finished
+     - +19.2
+     - 0
+     - 
+     - 0
+     - 21,821 after 1 iteration
+     - 
+     - final-9
    * - final-9 Q1
      - ea18d98
      - ``mxu_quadrant``

@@ -195,6 +195,10 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   detailed routing held one M3 short at the keep-out's north-east corner
   from its 44th iteration on (run final-9), beside a column of repeaters
   that the repairs stacked at the east edge of the gap above the keep-out.
+  With the long-wire bound at 150 um instead of 90 um (run final-9 S2), 49
+  nets got 77 repeaters instead of 605, two of them stood there instead of
+  19, and setup at global route was +19.2 ps; its routing did not finish
+  within the session, and the committed bound is still 90 um.
   The stager's and the top's final stages now reroute the nets at the
   router's last markers (`flow/common/route_eco.tcl`); on a copy of
   final-8's stager with two nets' wires taken off it routed clean in five
