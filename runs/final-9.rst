@@ -1,19 +1,23 @@
 final-9: the stager's wide nets, the top's tap rules and short resets
 =====================================================================
 
-This record holds the runs of one session. Every flow run used 7 threads a level, except the
-top's experiments T1 and T2, which used 4 threads up to the tree and T1 8 threads from its
-routing stage on.
+This record holds the runs of one session. Every flow run used 7 threads a level, except T1
+and T2, which used 4 threads, and T1's second run, which used 8.
 
 * S1: the stager from its floorplan on, with the flow of commit 5d761c7 (wide nets split by
-  placement, long wires buffered, the fanout bound gone), then its sign-off;
+  placement, long wires buffered, the fanout bound gone); its detailed routing did not end;
+* S2: the same with the long-wire bound at 150 um, in a folder of its own, to its first
+  iteration of detailed routing;
 * Q1: the quadrant from its tree stage on (its scan stitching script had changed since its
   last build in this folder), then its sign-off on the new RTL;
-* T1 and T2: the top alone from synthesis on run final-8's partitions, in folders of their
-  own, to judge the tree builder's rule on the taps' root nets (T1) and a placement density
-  of 0.88 (T2, with T1's change) at global routing;
-* M1: the top on S1's and Q1's partitions with the flow of commit f5cc3a1 and the RTL of
-  commit ea18d98.
+* T1, T2 and T3: the top alone from synthesis on run final-8's partitions, in folders of
+  their own, to judge at global routing the tree builder's rule on the taps' root nets (T1),
+  a placement density of 0.88 (T2, with T1's change) and rows cut over the west pin windows
+  (T3, with T1's change). T1's first run was stopped by mistake at the end of its global
+  route and run again from synthesis on 8 threads, with the same overflow and slack there.
+
+The top on Q1's and S1's partitions with the new RTL (M1) waited for the stager and was not
+started.
 
 Short resets
 ------------
