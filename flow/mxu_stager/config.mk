@@ -32,8 +32,8 @@ export CORE_AREA = 1.08 0.54 247.914 39.96
 export MXU_KEEPOUT = 79.5 0 94.5 15
 # No rows over the keep-out and the routing channel above it
 export MXU_KEEPOUT_ROWS = 78.5 0 95.5 40.5
-# No rows beside the keep-out's north-west corner
-export MXU_CORNER_ROWS = 72.5 8 78.5 20
+# No rows beside the keep-out's north-west and north-east corners (flow/mxu_stager/floorplan.tcl)
+export MXU_CORNER_ROWS = 72.5 8 78.5 20 95.5 8 101.5 20
 export FOOTPRINT_TCL = flow/mxu_stager/pins.tcl
 export POST_FLOORPLAN_TCL = flow/mxu_stager/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/mxu_stager/macros.tcl
@@ -72,9 +72,17 @@ export SETUP_SLACK_MARGIN = 20
 # does.
 export PRE_GLOBAL_ROUTE_TCL = flow/mxu_stager/route.tcl
 # Nets over this many loads are split by placement, and wires over this length (um) get
-# repeaters, before global routing (flow/mxu_stager/route.tcl)
+# repeaters, before global routing (flow/mxu_stager/route.tcl). The nets that missed slew after
+# routing in run final-8 were about 130 um long. A bound of 90 um buffered 562 nets with 605
+# repeaters, and 150 um buffered 49 nets with 77, leaving the 130 um nets to the repair after
+# global routing (run final-9, S1 and S2); 120 um stays below those nets.
 export MXU_FANOUT_SPLIT = 64
-export MXU_MAX_WIRE_LENGTH = 90
+export MXU_MAX_WIRE_LENGTH = 120
+# Detailed routing stops after thirty iterations; the final stage's routing repair
+# (MXU_ECO_TCL) reroutes the nets at any markers left. Run final-8's stager routed clean after
+# nineteen; in run final-9 (S1) the iterations from the twentieth on each took 7 to 9 minutes
+# for the last one to three markers, and the 53rd over 50.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Scan
 # Each chain ends on the flop nearest its scan_out pin on the west edge (flow/common/scan_stitch.tcl)

@@ -31,11 +31,21 @@ source flow/common/rows.tcl
 set cut [cut_rows_in_box $block $cut_x0 $cut_y0 $cut_x1 $cut_y1]
 puts "stager keep-out: $cut rows cut over $::env(MXU_KEEPOUT_ROWS) um"
 
-# Cut the rows beside the keep-out's north-west corner
-# The u_quadrant2 slice pins end 1.3 um west of the keep-out, and their wires turn north and
-# then east round its corner. With rows there at 60% to 87% density, 289 of the 349
+# Cut the rows beside the keep-out's north corners (MXU_CORNER_ROWS, boxes of four values)
+# North-west: the u_quadrant2 slice pins end 1.3 um west of the keep-out, and their wires turn
+# north and then east round its corner. With rows there at 60% to 87% density, 289 of the 349
 # violations after five detailed routing iterations lay in x 73 to 80 um, y 12 to 16 um
 # (run final-4).
-lassign [lmap value $::env(MXU_CORNER_ROWS) {ord::microns_to_dbu $value}] corner_x0 corner_y0 corner_x1 corner_y1
-set cut [cut_rows_in_box $block $corner_x0 $corner_y0 $corner_x1 $corner_y1]
-puts "stager keep-out: $cut rows cut over $::env(MXU_CORNER_ROWS) um"
+# North-east: nineteen repeaters stood stacked in the first sites east of the gap, at x 95.6
+# to 96.0 um and y 13.2 to 18.4 um, where the wires that turn round that corner come down, and
+# detailed routing kept one M3 short there from its 43rd iteration to beyond its 52nd (run
+# final-9, S1). The box mirrors the north-west one about the keep-out.
+set corners $::env(MXU_CORNER_ROWS)
+if {[llength $corners] == 0 || [llength $corners] % 4 != 0} {
+  error "stager floorplan: MXU_CORNER_ROWS '$corners' is not a list of boxes x0 y0 x1 y1"
+}
+foreach {cx0 cy0 cx1 cy1} $corners {
+  lassign [lmap value [list $cx0 $cy0 $cx1 $cy1] {ord::microns_to_dbu $value}] corner_x0 corner_y0 corner_x1 corner_y1
+  set cut [cut_rows_in_box $block $corner_x0 $corner_y0 $corner_x1 $corner_y1]
+  puts "stager keep-out: $cut rows cut over $cx0 $cy0 $cx1 $cy1 um"
+}
