@@ -94,6 +94,10 @@ export POST_DETAIL_PLACE_TCL = $(MXU_PROJECT)/flow/common/reports.tcl
 # Each scan output gets its buffer before global routing, once the chains are stitched, and M7
 # is derated less than the platform does.
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route.tcl
+# After the routing stage's first global route, every group of the top's registers is fed again
+# from the delay line's stage that suits it on that global route, before the flow's repairs
+# (flow/mxu/route.tcl, flow/mxu/route_balance.tcl); the stage's end reports the groups again
+export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The flow repairs slew and timing after global routing, and flow/mxu/route.tcl lets every

@@ -25,6 +25,10 @@ puts "route: $renamed nets renamed off their ports' names"
 # The flow's last incremental route drops the congestion flag of GLOBAL_ROUTE_ARGS and stops on
 # the few cells left over the stager's west part (332 overflow in run final-5), which detailed
 # routing then has to clear.
+# The first full global route of the stage is followed by the clock balance on its parasitics
+# (flow/mxu/route_balance.tcl), before the flow's repairs.
+source flow/mxu/route_balance.tcl
+set ::mxu_route_balanced 0
 if {[info commands ::mxu_global_route] eq ""} {
   rename ::global_route ::mxu_global_route
   proc ::global_route {args} {
@@ -32,5 +36,9 @@ if {[info commands ::mxu_global_route] eq ""} {
       lappend args -allow_congestion
     }
     ::mxu_global_route {*}$args
+    if {!$::mxu_route_balanced && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+      set ::mxu_route_balanced 1
+      ::mxu_route_balance
+    }
   }
 }
