@@ -16,17 +16,28 @@ proc route_eco_nets {report} {
             incr markers
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach source [regexp -all -inline {net:\S+} $sources] {
-                lappend names [string map {\\ ""} [string range $source 4 end]]
+                lappend names [string range $source 4 end]
             }
         }
     }
     return [list $markers [lsort -unique $names]]
 }
 
-lassign [route_eco_nets $::env(REPORTS_DIR)/5_route_drc.rpt] markers names
+# Repair timing and slew on the extracted parasitics first, where the level asks for it
+# (flow/common/timing_eco.tcl); its own detailed route's report then stands for the router's
+set ::mxu_eco_drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set ::mxu_eco_changed 0
+if {[info exists ::env(MXU_ECO_TIMING)] && $::env(MXU_ECO_TIMING)} {
+    source flow/common/timing_eco.tcl
+}
+
+lassign [route_eco_nets $::mxu_eco_drc_report] markers names
 puts "route eco: $markers markers after detailed routing, [llength $names] nets"
 if {$markers == 0} {
     puts "route eco: nothing to repair"
+    if {$::mxu_eco_changed} {
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    }
     exit
 }
 
@@ -35,7 +46,12 @@ if {$markers == 0} {
 # that stay.
 set destroyed 0
 foreach name $names {
+    # The report escapes brackets; the database keeps some names with the escapes (u_slice's
+    # nets) and some without (a port's net, such as the top's ld_addr[12])
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net eq "NULL"} {
         error "route eco: no net $name"
     }

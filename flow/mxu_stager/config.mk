@@ -50,11 +50,12 @@ export POST_DETAIL_PLACE_TCL = flow/common/reports.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The tree is built without repair. The hook puts the banks back on it 30 ps ahead of the
-# flops, times it from the constraints again and then repairs setup and hold.
+# The tree is built without repair. The hook moves leaf buffers that stand far from their
+# registers to them (flow/mxu_stager/cts_post.tcl), puts the banks back on the tree 30 ps ahead
+# of the flops, times it from the constraints again and then repairs setup and hold.
 export MXU_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = flow/mxu_stager/cts_pre.tcl
-export POST_CTS_TCL = flow/common/cts_post.tcl
+export POST_CTS_TCL = flow/mxu_stager/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Flat timing reads hold inside a partition a few ps worse than the partition alone
@@ -94,4 +95,17 @@ export MXU_SCAN_END_AT_PORT = 1
 # (flow/common/route_eco.tcl)
 export MXU_ECO_TCL = flow/common/route_eco.tcl
 export MXU_ECO_ROUTE_ITERATIONS = 20
+# The timing repair on the routed database's extracted parasitics (flow/common/timing_eco.tcl)
+# is off. Run final-10's stager (S3) met its repairs' margins on its global route and sign-off
+# then found -20.4 ps on six outputs, -10.3 ps on a scan input and six pins over the slew
+# limit. On a copy of S3's routed database the repair read -26.4 ps, 4.0 ps of hold and six
+# slew pins on the extraction, inserted 14 buffers for slew and 3 for hold and resized for
+# setup; routed again from a new global route it read -28.0 ps, 0.2 ps of hold and one slew pin
+# (run final-10, E1): the new routes undid the repair. The incremental ways of routing only the
+# changed nets failed there (flow/common/timing_eco.tcl says how).
+export MXU_ECO_TIMING = 0
+export MXU_ECO_SLEW_MARGIN = 10
+export MXU_ECO_SETUP_MARGIN = 10
+export MXU_ECO_HOLD_MARGIN = 5
+export MXU_ECO_GRT_TCL = flow/mxu_stager/route_layers.tcl
 export GDS_ALLOW_EMPTY = fakeregfile.*
