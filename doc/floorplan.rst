@@ -145,7 +145,13 @@ supply straps and the signals that cross them. Over a partition the top has only
 vertical, so every horizontal wire of its logic runs in the column, a channel or a strip. At a
 placement density of 0.55 the logic spread along the whole channel north of the stager and
 the north strip; at 0.8 it stays near the west column, and a three-iteration global route of
-the placed top overflowed by 16,571 instead of 28,387, with 22% less wire (run final-3).
+the placed top overflowed by 16,571 instead of 28,387, with 22% less wire (run final-3). The
+density is now 0.88: on the new RTL and final-8's partitions, the routing stage's first global
+route overflowed by 83 at 0.88 against 1,174 at 0.8, and detailed routing stood at 93 markers
+after twenty iterations (run final-10, T6 and T5). That denser placement had been left in
+run final-9 (T2) only because a group of the top's registers then read far later on the
+routing stage's global route than the tree stage had balanced it, which the routing stage's
+own balance now corrects (Top clock tree, below).
 
 A channel between a quadrant and the stager is 6 um. The 329 quadrant pins and the stager's
 matching window face each other across it, so most of the hop wires are straight M3 segments
@@ -290,7 +296,12 @@ keep-out, and their wires turn north and then east round its north-west corner. 
 x 72.5 to 78.5 um and y 8 to 20 um are cut as well (``MXU_CORNER_ROWS``, 46 rows, about
 70 um2): with rows there at 60% to 87% density, 289 of the 349 violations after five detailed
 routing iterations lay beside that corner, and without them 10 of 71 (run final-4). The
-stager's utilization, over its whole core, is 46.0% after placement.
+mirror box east of the gap, x 95.5 to 101.5 um and y 8 to 20 um, loses its rows too (46
+rows): with rows there, nineteen repeaters stood stacked in the first sites east of the gap,
+where the wires that turn round the north-east corner come down, and detailed routing kept one
+M3 short there from its 43rd iteration to beyond its 52nd (run final-9, S1); with the cut it
+routed clean after nine iterations (run final-10, S3). The stager's utilization, over its whole
+core, is 46.0% after placement.
 
 Power grid
 ----------
@@ -493,6 +504,19 @@ channel. The tree is built by the clock tree hooks (``flow/mxu/cts_pre.tcl``,
   the tree stage with the top's layer settings, where each group's difference between the two
   is added to its estimate. On the global route the latest partition sets the target, and a
   group of the top's own registers that reads later than that moves up the delay line.
+* The routing stage balances the groups once more, on its own first global route, before the
+  flow's repairs (``flow/mxu/route_balance.tcl``). The tree stage's global route does not
+  foresee that one: on run final-9 T1's routing stage the groups read 386.5 to 605.3 ps at SS
+  against the tree stage's 508.6 ps target, the column's three large groups 100 to 130 ps
+  later than on the tree stage's route. The tree stage hands its groups over in
+  ``4_clock_groups.tcl``; each round measures every group on the present global route, feeds
+  each group of the top's registers from the delay line's stage nearest the first round's
+  latest partition, adds a BUFx4 at a head more than 12 ps early or takes a delay buffer off
+  one more than 12 ps late, and routes the changed nets incrementally, up to five rounds. On
+  T1's database the groups came to 509.0 to 534.1 ps. On the new RTL with a density of 0.88
+  (run final-10 T6) the stage's first global route read 466.5 to 630.2 ps, and the end of the
+  stage 486.0 to 547.0 ps: the incremental routes of each round move the arrivals by up to
+  about 40 ps, so five rounds leave the groups within about 60 ps of each other there.
 * Each leaf buffer of the tree builder's that stands more than 15 um from its registers'
   centroid is moved to it. In run final-6 a ``ring_clk`` leaf buffer stood 50 um from its
   registers, which saw 101.8 ps of clock slew.

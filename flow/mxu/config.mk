@@ -77,8 +77,15 @@ export IO_PLACER_V = M5 M7
 # A dense target keeps the top's logic near the west column: at 0.55 it spread along the whole
 # channel north of the stager and the north strip, and a global route of three iterations on
 # the placed database overflowed by 28,387 (324.7 mm of wire); at 0.8, by 16,571 (252.3 mm),
-# all of it horizontal over the partitions' west ends (run final-3).
-export PLACE_DENSITY = 0.8
+# all of it horizontal over the partitions' west ends (run final-3). At 0.88 the routing
+# stage's global route overflowed by 212 instead of 231 with 10% less wire, but a group of the
+# top's registers then read 709.6 ps on it, far later than the tree stage had balanced it (run
+# final-9, T2). With the groups balanced again on the routing stage's own global route
+# (flow/mxu/route_balance.tcl), the first global route overflowed by 83 at 0.88 against 1,174 at
+# 0.8, detailed routing's first iteration left 23,365 markers against 34,461 and its twentieth
+# 93, and setup stood at -12.1 ps after the repair (run final-10, T6 and T5, on the new RTL and
+# final-8's partitions).
+export PLACE_DENSITY = 0.88
 # Leave the placer's routability mode off. The partitions close M1 to M6, so its congestion
 # estimate counts most tiles over them as overflowed, and the mode only reverts to its first
 # snapshot after ten rounds (GPL-0089).
