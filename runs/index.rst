@@ -631,3 +631,47 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - 
      - final-9
+   * - final-10 S3
+     - 56ce938
+     - ``mxu_stager``
+     - sign-off FAIL, 25 passed, ``clocks`` failed (94.0 ps clock slew on one leaf), slack and electrical open
+     - -20.4
+     - -0.04
+     - +3.3
+     - 0
+     - 0 after 9 iterations
+     - 3,853.5
+     - final-10
+   * - final-10 S5
+     - b5b4350
+     - ``mxu_stager``
+     - sign-off FAIL, 25 passed, ``clocks`` failed (port skew 52.4 ps against 50), slack and electrical open; views written
+     - -18.3
+     - -0.04
+     - +6.6
+     - 0
+     - 0 after 10 iterations
+     - 3,861.2
+     - final-10
+   * - final-10 T5
+     - cddad82's first version, RTL ea18d98, density 0.8
+     - ``mxu``
+     - one iteration of detailed routing, stopped; on final-8's partitions
+     - 
+     - 
+     - 
+     - 1,174
+     - 34,461 after 1 iteration
+     - 
+     - final-10
+   * - final-10 T6
+     - cddad82, RTL ea18d98, density 0.88
+     - ``mxu``
+     - twenty iterations of detailed routing, then the final stage's routing repair; on final-8's partitions
+     - -12.1 (global route)
+     - 
+     - 
+     - 83
+     - 93 after 20 iterations
+     - 
+     - final-10

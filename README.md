@@ -21,21 +21,25 @@ bench run `test=reset_short` (resets of one and two cycles). Every level has
 its clock tree and scan chains. Only `SIGNOFF PASS` from `signoff` counts,
 and every measured miss stands in `signoff/pending` with its figure.
 
-Run final-9 (run record final-9) took three steps. The short-reset miss was
-fixed in the top's RTL, and the quadrant's sign-off on the new RTL gave
-`SIGNOFF PASS` again, with the same figures. The stager's fanout bound was
-replaced by splitting wide nets by placement and buffering long wires: at
-global route after repair it stood at +20.3 ps of setup with no overflow,
-but its detailed routing kept one marker at the keep-out's north-east corner
-from its 44th iteration on, beside a column of repeaters that the repairs had
-stacked there, and had not ended when the session closed. The stager
-therefore has no new routed database, and its figures below are final-8's.
-The tree builder's rule on the roots of the top's tap trees was taken off:
-on final-8's partitions the top's global route then overflowed by 231
-instead of 572 and setup stood at -36.6 ps instead of -55.1 ps, but
-detailed routing still met its worst markers in the channels beside the
-stager (2,192 after six iterations, 2,596 in final-8), so the top's routing
-is still open and its figures below are final-8's.
+Run final-10 (run record final-10) routed the stager to the end again, twice, and changed
+the top's flow; it built no top on the new stager. With rows cut at the keep-out's north-east
+corner, the stager routed clean after nine iterations (S3); its sign-off failed on one gated
+clock leaf whose buffer stood 77 um from its registers (94.0 ps of clock slew against 60). With
+far leaf buffers moved to their registers (S5, commit b5b4350) it routed clean after ten
+iterations and gives `SIGNOFF FAIL` with 25 checks passed: the clock slew is met, and what is
+left is a port skew of 52.4 ps against 50 on three registers of the late gated leaves, setup
+-18.3 ps inside and -15.0 ps on four outputs, and four slew pins (worst 0.360 ns). A repair of
+those on the routed extraction, routed again, undid itself and is off. The top now balances
+its clock groups again on the routing stage's own global route (commit cddad82) and places at
+a density of 0.88 (965da26): on final-8's partitions and the new RTL (T6) its global route
+overflowed by 83, setup stood at -12.1 ps after the repair, and detailed routing left 93
+markers after twenty iterations, against 1,475 after eight in final-8. The top's figures below
+are still final-8's, since T6 ran on final-8's partitions in a folder of its own.
+
+Run final-9 (run record final-9) fixed the short-reset miss in the top's RTL, and the
+quadrant's sign-off on the new RTL gave `SIGNOFF PASS` again, with the same figures. It
+replaced the stager's fanout bound by splitting wide nets by placement and buffering long
+wires, and took the tree builder's rule off the roots of the top's tap trees.
 
 Run final-8 is the release run: `make signoff` from a clean clone with an
 empty build folder (run record final-8). It built both partitions from empty
@@ -49,11 +53,9 @@ scripts: the top's figures below come from that database, which still has
 release is not cut.
 
 The quadrant is signed off: `SIGNOFF PASS` with all 28 checks (final-8,
-the same figures as final-7, and again in final-9 on the new RTL). The stager gives `SIGNOFF OPEN` with 26 checks
-passed: its scan chains now end at their pins and its `scan_out` misses are
-gone, but a fanout bound added in this run strung one select net into a
-chain of buffers (setup -25.3 ps inside) and five slew pins remain (worst
-0.382 ns). The top gives `SIGNOFF OPEN` on the eight-iteration database
+the same figures as final-7, and again in final-9 on the new RTL). The stager gives
+`SIGNOFF FAIL` with 25 checks passed (final-10 S5, above); in final-8 it gave `SIGNOFF OPEN`
+with 26. The top gives `SIGNOFF OPEN` on the eight-iteration database
 (figures below). The south quadrants now stand on the die's south edge and
 the south channel is 7.1 um, which took the ring station off a two-row strip
 along the die's bottom (Floorplan page, Sizes). In run final-8 the
@@ -62,7 +64,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager: setup -25.3 ps inside (a buffer chain from this run's fanout bound) and -12.1 ps on outputs, hold +4.5 ps; top (eight-iteration routing, 1,475 routing violations left): setup -120.3 ps (the sequencer's own paths), hold -0.8 ps at FF; misses, in `signoff/pending` | final-8 |
+| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager (final-10 S5): setup -18.3 ps inside and -15.0 ps on outputs, hold +6.6 ps; top (eight-iteration routing, 1,475 routing violations left): setup -120.3 ps (the sequencer's own paths), hold -0.8 ps at FF; misses, in `signoff/pending` | final-8, final-10 S5 (stager) |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
@@ -172,17 +174,24 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   final-9 T1 the column's three large groups of the top's registers read
   577 to 605 ps on the routing stage's global route, against the tree
   stage's target of 508.6 ps.
-- The stager (final-8): setup -25.3 ps inside, from the fanout bound (a
-  chain of twelve buffers on one select net), -12.1 ps on four outputs, and
-  five slew pins on 130 um nets (worst 0.382 ns). Commit 5d761c7 replaces
-  the bound and buffers the long wires; its run (final-9 S1) reached +20.3
-  ps at global route but did not finish detailed routing.
+- The stager (final-10 S5, commit b5b4350): port skew 52.4 ps against 50 on
+  three registers of `u_port2`'s gated `beat_clk` leaves, which come latest of
+  a flop spread of about 68 ps (budget 40); setup -18.3 ps inside (the input
+  `l2r_rsp_valid` into `u_read`) and -15.0 ps on four outputs, where the
+  repairs on global-route parasitics had left +20.1 ps; four slew pins (worst
+  0.360 ns on a write clock gate's enable). A repair on the routed extraction
+  (`flow/common/timing_eco.tcl`, run E1) undid itself once routed again, and
+  incremental rerouting of only the changed nets crashed the detailed router,
+  so it is off.
 - Flat timing (final-8): func setup -120.3 ps at SS and -72.7 ps on the scan
   link from `u_quadrant1` to `u_quadrant2`; hold -8.0 ps at FF from the top
   into the stager's `load_tile` in both modes.
 - DRC `M4.W.3` at the banks inside the partitions, a `tool:` row: the top's
   sign-off run of final-8, with the banks' LEF named, still read them as
-  empty cells; all 275 markers lie within 2.5 um of a bank. `make
+  empty cells; all 275 markers lie within 2.5 um of a bank. Tried again
+  with `signoff` 1.6d on final-8's top (drc alone, run final-10 M4W3): the
+  same 275 markers, and no note that the top's run took the banks as their
+  LEF pins, as the stager's own run notes. `make
   bank-markers` stands in: it fails on any such marker farther than 2.5 um
   from every bank (passes on final-8, fails on its bad case).
 - Hand-off: the stager's views miss their own check by up to 37.2 ps and the
@@ -191,18 +200,13 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 - The quadrant's surviving mutants 3, 90 and 100 are equivalent by the
   arguments in the Design review page, Surviving mutants, which the mutant
   check cannot prove, since it takes the quadrant alone with free inputs.
-- The stager's new flow (commit 5d761c7) has not been routed to the end: its
-  detailed routing held one M3 short at the keep-out's north-east corner
-  from its 44th iteration on (run final-9), beside a column of repeaters
-  that the repairs stacked at the east edge of the gap above the keep-out.
-  With the long-wire bound at 150 um instead of 90 um (run final-9 S2), 49
-  nets got 77 repeaters instead of 605, two of them stood there instead of
-  19, and setup at global route was +19.2 ps; its routing did not finish
-  within the session, and the committed bound is still 90 um.
-  The stager's and the top's final stages now reroute the nets at the
-  router's last markers (`flow/common/route_eco.tcl`); on a copy of
-  final-8's stager with two nets' wires taken off it routed clean in five
-  iterations (28 minutes), but neither level's flow has run with it yet.
+- The top's flow of commits cddad82 and 965da26 has run only on final-8's
+  partitions (final-10 T6), in a folder of its own: 93 markers after twenty
+  iterations of detailed routing, beside the stager's west end (x 0 to 20
+  um, y 60 to 100 um), with the groups of its clock within about 60 ps of
+  each other at the end of global routing (each round of the balance's
+  incremental routes moves them by up to 40 ps). The top on the new stager,
+  its sign-off and the flat figures are still to run.
 
 ## Release 1.0
 
@@ -227,9 +231,14 @@ fail on the misses above; `make handoff` wrote every view (27 files) with
 its LEF and netlist checks passing at all levels and the timing view checks
 failing at the stager and the top.
 
-Run final-9 made no release run, since neither the stager nor the top has
-a new routed database; the table above still stands, the quadrant's row now
-on the RTL of ea18d98 as well.
+Runs final-9 and final-10 made no release run: the top has no new routed
+database on the new partitions. The table above still stands for the top; the
+quadrant's row holds on the RTL of ea18d98 as well, and the stager's latest
+sign-off (final-10 S5, commit b5b4350) is `SIGNOFF FAIL` with 25 checks passed
+(clocks failed on a port skew of 52.4 ps; slack and electrical open). A
+`make signoff` from an empty build takes about 45 minutes for the quadrant,
+about 1.5 hours for the stager and, judged from T6, about 2.5 hours for the
+top before the sign-off runs.
 
 To rebuild the hand-off views from a routed build: `make handoff`
 (`HANDOFF_OUT` sets the folder, `build/handoff` by default), then
