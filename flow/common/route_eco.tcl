@@ -67,9 +67,44 @@ foreach name $names {
 puts "route eco: wires of $destroyed nets destroyed"
 
 # Route again from the guides that the database keeps
+# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wires
+# (u_sequencer.slot_field[1][4]'s scan enable on the top of run final-10 T6): that net loses
+# its wires too, and the router starts again, up to ten times.
 set report $::env(REPORTS_DIR)/6_1_eco_drc.rpt
-detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter $::env(MXU_ECO_ROUTE_ITERATIONS) -verbose 1
+# The router's messages of each attempt go to a log of their own, where the pin is read.
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/6_1_eco_route_$attempt.log
+    utl::redirectFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+            -droute_end_iter $::env(MXU_ECO_ROUTE_ITERATIONS) -verbose 1} message]
+    utl::redirectFileEnd
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    foreach line [lrange [split $text "\n"] end-40 end] {
+        puts $line
+    }
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+        error "route eco: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "route eco: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "route eco: $pin has no access point; wires of [$net getName] destroyed, routing again"
+}
 lassign [route_eco_nets $report] markers names
 puts "route eco: $markers markers after the repair"
 
