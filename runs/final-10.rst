@@ -202,7 +202,13 @@ end (27 M6 shorts, 10 M4, 9 M3, 8 M5). Commit cddad82's balance left the groups 
 to about 40 ps. The top's settings now take the density of 0.88.
 
 The final stage's routing repair on T6 found the 93 markers on 29 nets and took the wires off
-27 of them; its outcome is written below if it ended in the session.
+27 of them. The router then stopped with ``DRT-1231`` (no access point on the scan enable of
+``u_sequencer.slot_field[1][4]``, a net that had kept its wires); the repair now takes that
+net's wires off too and routes again (commit df38dbc). The second attempt went 1,459, 581, 492,
+433 ... 302 after fifteen iterations: rerouting those nets in the crowded column beside the
+stager's west end made more markers than it removed. The repair now keeps the routed database
+when it does not lower the count. T6's final stage was not finished within the session, and it
+has no sign-off.
 
 Tool row ``M4.W.3`` (M4W3)
 --------------------------

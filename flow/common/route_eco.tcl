@@ -105,7 +105,18 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "route eco: $pin has no access point; wires of [$net getName] destroyed, routing again"
 }
+set before $markers
 lassign [route_eco_nets $report] markers names
 puts "route eco: $markers markers after the repair"
 
+# Keep the database with fewer markers. On the top of run final-10 T6 the repair rerouted 28
+# nets beside the stager's west end and went from 93 markers to 1,459 after its first iteration
+# and 302 after its fifteenth.
+if {$markers >= $before} {
+    puts "route eco: the repair left $markers markers against $before; the routed database stays"
+    if {$::mxu_eco_changed} {
+        error "route eco: the timing repair's routing left $markers markers"
+    }
+    exit
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

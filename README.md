@@ -205,8 +205,11 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   iterations of detailed routing, beside the stager's west end (x 0 to 20
   um, y 60 to 100 um), with the groups of its clock within about 60 ps of
   each other at the end of global routing (each round of the balance's
-  incremental routes moves them by up to 40 ps). The top on the new stager,
-  its sign-off and the flat figures are still to run.
+  incremental routes moves them by up to 40 ps). The final stage's routing
+  repair made it worse there (1,459 markers after its first iteration, 302
+  after its fifteenth), so the repair now keeps the routed database when it
+  does not lower the count. The top on the new stager, its sign-off and the
+  flat figures are still to run.
 
 ## Release 1.0
 
