@@ -9,6 +9,7 @@
 # that the net stays short. The top does the same (flow/mxu/cts_post.tcl).
 set block [ord::get_db_block]
 set moved 0
+set moved_leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -55,9 +56,86 @@ foreach inst [$block getInsts] {
     puts [format "cts: %s moved %.1f um to its %d registers, with %d dummy loads" [$inst getName] \
       [ord::dbu_to_microns $distance] $sinks [llength $dummies]]
     incr moved
+    lappend moved_leaves $inst
   }
 }
 puts "cts: $moved leaf buffers moved to their registers"
+
+# Hang each moved leaf on the nearest buffer of its parent's level
+# The tree builder clusters sinks before it places the branches, and in run final-10 (S5) it
+# hung clkbuf_2_0__f_u_port2/beat_clk, whose six registers stand at x 215 um, on the branch
+# buffer at x 138.3 um, while the branch buffer of the same level serving the east half stood
+# at x 206.9 um. Moved to its registers, the leaf sat at the end of a 77 um wire: its registers
+# came 52.4 ps after the mean of the stager's port registers at SS (sign-off's port skew, limit
+# 50 ps). A moved leaf whose parent is more than 15 um farther than another buffer driven by
+# the parent's own driver is connected to that buffer instead.
+proc ::stager_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc ::stager_input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc ::stager_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc ::stager_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set rehung 0
+foreach leaf $moved_leaves {
+  set input [::stager_input_iterm $leaf]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set parent [::stager_net_driver [$input getNet]]
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set parent_input [::stager_input_iterm $parent]
+  if {$parent_input eq "NULL"} {
+    continue
+  }
+  set best $parent
+  set best_distance [::stager_distance $parent $leaf]
+  foreach iterm [[$parent_input getNet] getITerms] {
+    set sibling [$iterm getInst]
+    if {![$iterm isInputSignal] || $sibling eq $parent || [string match clkload* [$sibling getName]]
+        || ![string match BUF* [[$sibling getMaster] getName]]} {
+      continue
+    }
+    set distance [::stager_distance $sibling $leaf]
+    if {$distance < $best_distance} {
+      set best $sibling
+      set best_distance $distance
+    }
+  }
+  set saved [expr {[::stager_distance $parent $leaf] - $best_distance}]
+  if {$best ne $parent && $saved > [ord::microns_to_dbu 15.0]} {
+    $input disconnect
+    $input connect [::stager_output_net $best]
+    puts [format "cts: %s hung from %s instead of %s, %.1f um nearer" [$leaf getName] \
+      [$best getName] [$parent getName] [ord::dbu_to_microns $saved]]
+    incr rehung
+  }
+}
+puts "cts: $rehung moved leaf buffers hung from a nearer branch buffer"
 if {$moved} {
   detailed_placement
 }
