@@ -519,7 +519,13 @@ channel. The tree is built by the clock tree hooks (``flow/mxu/cts_pre.tcl``,
   about 40 ps, so five rounds leave the groups within about 60 ps of each other there.
 * Each leaf buffer of the tree builder's that stands more than 15 um from its registers'
   centroid is moved to it. In run final-6 a ``ring_clk`` leaf buffer stood 50 um from its
-  registers, which saw 101.8 ps of clock slew.
+  registers, which saw 101.8 ps of clock slew. The stager does the same
+  (``flow/mxu_stager/cts_post.tcl``) and then hangs each moved leaf from the buffer nearest
+  to it among those driven by its parent's own driver, when that is more than 15 um nearer:
+  in run final-10 S5 a moved leaf of ``u_port2``'s gated ``beat_clk`` sat at the end of a
+  77 um wire from a branch buffer on the far side and its registers came 52.4 ps after the
+  port registers' mean at SS (limit 50); with the step (run final-11 S6) the port skew read
+  32.1 ps.
 * The ring clock's tree is left to the tree builder, then delayed at its root to the core
   groups' arrival, since shift times both clocks from one source.
 

@@ -675,3 +675,69 @@ from place-4 on it is the commit of the flow that ran.
      - 93 after 20 iterations
      - 
      - final-10
+   * - final-11 REL quadrant
+     - 9804f26 (clean clone, ``make signoff``)
+     - ``mxu_quadrant``
+     - sign-off PASS, 27 passed; ``--release``: PASS, 28 passed
+     - +27.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,115.5
+     - final-11
+   * - final-11 REL stager
+     - 9804f26 (clean clone, ``make signoff``)
+     - ``mxu_stager``
+     - sign-off OPEN, 24 passed, slack, clocks and electrical open (final-10 S5's figures again)
+     - -18.3
+     - -0.04
+     - +6.6
+     - 0
+     - 0 after 10 iterations
+     - 3,861.2
+     - final-11
+   * - final-11 S6
+     - 66c1772
+     - ``mxu_stager``
+     - sign-off FAIL, 25 passed, ``clocks`` failed only on its outdated pending row (port skew 32.1 ps), slack and electrical open; views written
+     - -16.9
+     - -0.07
+     - +5.7
+     - 0
+     - 0
+     - 3,857.8
+     - final-11
+   * - final-11 X4
+     - 9804f26, density 0.94
+     - ``mxu``
+     - first global route of the routing stage, stopped; on the main build's partitions
+     - 
+     - 
+     - 
+     - 1,604
+     - 
+     - 
+     - final-11
+   * - final-11 REL top
+     - 9804f26 (clean clone, ``make signoff``)
+     - ``mxu``
+     - eighteen of twenty iterations of detailed routing, not ended; on REL's partitions
+     - -58.9 (global route)
+     - 
+     - 
+     - 167
+     - 266 after 16, 1,293 after 18
+     - 
+     - final-11
+   * - final-11 T7
+     - 66c1772
+     - ``mxu``
+     - sixteen iterations of detailed routing, not ended; on S6's views
+     - -134.2 (global route)
+     - 
+     - 
+     - 191
+     - 89 after 16
+     - 
+     - final-11

@@ -43,15 +43,15 @@ mxu_stager,bench_peak_macs_per_cycle,64
 mxu_stager,bench_store_latency_cycles,10
 mxu_stager,bench_workload_end_ns,4329
 mxu_stager,bench_workload_start_ns,40
-mxu_stager,cell_area_um2,3861.18
+mxu_stager,cell_area_um2,3857.82
 mxu_stager,core_area_um2,9730.2
 mxu_stager,die_area_um2,10084.3
 mxu_stager,excepted_endpoints,0
 mxu_stager,exceptions,4
-mxu_stager,hold_slack_ns,0.006552
+mxu_stager,hold_slack_ns,0.005679
 mxu_stager,period_ns,1
-mxu_stager,power_mw,43.1188
-mxu_stager,setup_slack_ns,-0.018345
+mxu_stager,power_mw,43.0814
+mxu_stager,setup_slack_ns,-0.016886
 mxu_stager,synth_cells,18414
 mxu_stager,timed_endpoints,26432
-mxu_stager,wire_length_um,330689
+mxu_stager,wire_length_um,330593

@@ -21,6 +21,21 @@ bench run `test=reset_short` (resets of one and two cycles). Every level has
 its clock tree and scan chains. Only `SIGNOFF PASS` from `signoff` counts,
 and every measured miss stands in `signoff/pending` with its figure.
 
+Run final-11 (run record final-11) began the release run: `make signoff` from a clean
+clone of commit 9804f26 with an empty build folder, in one piece. It signed off the quadrant
+(`SIGNOFF PASS`, 27 checks) and the stager (`SIGNOFF OPEN`, 24 passed, the same figures as
+final-10 S5), and built the top through detailed routing; its detailed routing stood at 266
+markers after sixteen iterations, rose to 2,015 in the seventeenth, and had not ended when the
+session's work was landed, so no top sign-off, project script or hand-off view came from it.
+The stager's
+moved clock leaves now hang from their nearest branch buffer (commit 66c1772, run S6): its
+port skew fell from 52.4 to 32.1 ps, so its `clocks` group passes, and setup stands at -16.9 ps
+inside and -8.3 ps on outputs, with four slew pins (worst 0.3346 ns). S6's own run read
+`SIGNOFF FAIL` only because the pending row for its clocks still stood; the row is gone, and
+the `clocks` group alone then passed (S6C). A higher placement density for the top (0.94)
+overflowed its first global route by 1,604 against 167 at 0.88, and a cell-free strip beside
+the stager's west pins did not lower the overflow at placement: neither was kept.
+
 Run final-10 (run record final-10) routed the stager to the end again, twice, and changed
 the top's flow; it built no top on the new stager. With rows cut at the keep-out's north-east
 corner, the stager routed clean after nine iterations (S3); its sign-off failed on one gated
@@ -54,8 +69,9 @@ release is not cut.
 
 The quadrant is signed off: `SIGNOFF PASS` with all 28 checks (final-8,
 the same figures as final-7, and again in final-9 on the new RTL). The stager gives
-`SIGNOFF FAIL` with 25 checks passed (final-10 S5, above); in final-8 it gave `SIGNOFF OPEN`
-with 26. The top gives `SIGNOFF OPEN` on the eight-iteration database
+`SIGNOFF OPEN` on slack and electrical (final-11 S6, above: 25 checks passed and `clocks`
+failed only on its outdated pending row, which is now removed); in final-8 it gave
+`SIGNOFF OPEN` with 26. The top gives `SIGNOFF OPEN` on the eight-iteration database
 (figures below). The south quadrants now stand on the die's south edge and
 the south channel is 7.1 um, which took the ring station off a two-row strip
 along the die's bottom (Floorplan page, Sizes). In run final-8 the
@@ -64,7 +80,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager (final-10 S5): setup -18.3 ps inside and -15.0 ps on outputs, hold +6.6 ps; top (eight-iteration routing, 1,475 routing violations left): setup -120.3 ps (the sequencer's own paths), hold -0.8 ps at FF; misses, in `signoff/pending` | final-8, final-10 S5 (stager) |
+| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager (final-11 S6): setup -16.9 ps inside and -8.3 ps on outputs, hold +5.7 ps; top (eight-iteration routing, 1,475 routing violations left): setup -120.3 ps (the sequencer's own paths), hold -0.8 ps at FF; misses, in `signoff/pending` | final-8, final-11 S6 (stager) |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
@@ -174,15 +190,16 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   final-9 T1 the column's three large groups of the top's registers read
   577 to 605 ps on the routing stage's global route, against the tree
   stage's target of 508.6 ps.
-- The stager (final-10 S5, commit b5b4350): port skew 52.4 ps against 50 on
-  three registers of `u_port2`'s gated `beat_clk` leaves, which come latest of
-  a flop spread of about 68 ps (budget 40); setup -18.3 ps inside (the input
-  `l2r_rsp_valid` into `u_read`) and -15.0 ps on four outputs, where the
-  repairs on global-route parasitics had left +20.1 ps; four slew pins (worst
-  0.360 ns on a write clock gate's enable). A repair on the routed extraction
-  (`flow/common/timing_eco.tcl`, run E1) undid itself once routed again, and
-  incremental rerouting of only the changed nets crashed the detailed router,
-  so it is off.
+- The stager (final-11 S6, commit 66c1772): setup -16.9 ps inside (the
+  input `l2w_ready` into `u_slice`) and -8.3 ps on eight outputs, where the
+  repairs on global-route parasitics had left +11.1 ps; four slew pins (worst
+  0.3346 ns on a long-wire repeater pair); its flops spread over 470.0 to
+  523.7 ps at the tree stage (53.7 ps against the budget of 40). Its port skew
+  (32.1 ps) is met since the moved leaves hang from their nearest branch
+  buffer. A repair on the routed extraction (`flow/common/timing_eco.tcl`,
+  run final-10 E1) undid itself once routed again, and incremental rerouting
+  of only the changed nets crashed the detailed router, so it is off. The
+  release run's stager is still final-10 S5's (it began before 66c1772).
 - Flat timing (final-8): func setup -120.3 ps at SS and -72.7 ps on the scan
   link from `u_quadrant1` to `u_quadrant2`; hold -8.0 ps at FF from the top
   into the stager's `load_tile` in both modes.
@@ -200,48 +217,41 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 - The quadrant's surviving mutants 3, 90 and 100 are equivalent by the
   arguments in the Design review page, Surviving mutants, which the mutant
   check cannot prove, since it takes the quadrant alone with free inputs.
-- The top's flow of commits cddad82 and 965da26 has run only on final-8's
-  partitions (final-10 T6), in a folder of its own: 93 markers after twenty
-  iterations of detailed routing, beside the stager's west end (x 0 to 20
-  um, y 60 to 100 um), with the groups of its clock within about 60 ps of
-  each other at the end of global routing (each round of the balance's
-  incremental routes moves them by up to 40 ps). The final stage's routing
-  repair made it worse there (1,459 markers after its first iteration, 302
-  after its fifteenth), so the repair now keeps the routed database when it
-  does not lower the count. The top on the new stager, its sign-off and the
-  flat figures are still to run.
+- The top's routing (final-11): on the committed flow, detailed routing
+  leaves its last markers beside the stager's west end and at the mouth of
+  the south channel (x 0 to 20 um, y 60 to 120 um), where the stager's 179
+  west pins meet the column's logic: 93 after twenty iterations in final-10
+  T6, 266 after sixteen in the release run (REL; 1,293 after eighteen, not
+  ended), 89 after sixteen on the stager of 66c1772 (T7, not ended). A
+  density of 0.94 overflowed the first global route by 1,604 (0.88: 167), and
+  a cell-free strip of the column beside those pins did not lower the
+  overflow at placement. Setup after the routing stage's repair: -58.9 ps
+  (REL, `l2r_rsp_valid` into the stager) and -134.2 ps (T7, the top's output
+  `scan_out[4]` from the stager's west edge). No top of the new partitions has
+  a final database or a sign-off; the top's figures above are final-8's.
 
 ## Release 1.0
 
-Not cut. The release run (final-8, see its run record) began from a clean
-clone with an empty build at commit 801171c and ran `make signoff`; it was
-paused once and restarted once before the top's flow (the checkout moved to
-2918579, then 0d110f4, with no partition input changed), built and signed
-off both partitions, and was stopped in the top's detailed routing. It is
-therefore not one `make signoff` in one piece, and no `--release` run was
-made, since the top has no clean routed database and each level still has
-open rows (`signoff/pending`). What stands at commit 0d110f4:
+Not cut. The release run of this session (final-11 REL, see its run record) ran `make signoff`
+once from a clean clone of commit 9804f26 with an empty build folder, in one piece, on this
+machine; it had not ended when the session's work was landed, so the top's sign-off, the
+project's scripts and the hand-off views of that build do not exist. What it gave:
 
 | Level | Verdict | Open |
 |---|---|---|
-| `mxu_quadrant` | `SIGNOFF PASS`, 28 checks | none |
-| `mxu_stager` | `SIGNOFF OPEN`, 26 passed | slack, electrical |
-| `mxu` | `SIGNOFF OPEN`, 22 passed, on the eight-iteration routing only | routing, drc (with the `tool:` row M4.W.3), lvs, slack, clocks, electrical, levels |
+| `mxu_quadrant` | `SIGNOFF PASS`, 27 checks; `--release`: `SIGNOFF PASS`, 28 checks | none |
+| `mxu_stager` | `SIGNOFF OPEN`, 24 passed; `--release`: `SIGNOFF FAIL`, 25 passed | slack (-18.3 ps inside, -15.0 ps on outputs), clocks (port skew 52.4 ps), electrical (4 slew pins), each a pending row |
+| `mxu` | not signed off: detailed routing at 1,293 markers after 18 of 20 iterations (266 after 16), not ended | routing, and every row of `signoff/pending` for `mxu` |
 
-The project's scripts on that database: scan shift and its cases, the
-level reports and the reports' cases pass; flat timing and the clock table
-fail on the misses above; `make handoff` wrote every view (27 files) with
-its LEF and netlist checks passing at all levels and the timing view checks
-failing at the stager and the top.
-
-Runs final-9 and final-10 made no release run: the top has no new routed
-database on the new partitions. The table above still stands for the top; the
-quadrant's row holds on the RTL of ea18d98 as well, and the stager's latest
-sign-off (final-10 S5, commit b5b4350) is `SIGNOFF FAIL` with 25 checks passed
-(clocks failed on a port skew of 52.4 ps; slack and electrical open). A
-`make signoff` from an empty build takes about 45 minutes for the quadrant,
-about 1.5 hours for the stager and, judged from T6, about 2.5 hours for the
-top before the sign-off runs.
+The release run's stager is final-10 S5's flow (commit 9804f26 predates 66c1772); the stager
+of commit 66c1772 (final-11 S6) meets the port skew. The last top with a sign-off run is still
+final-8's eight-iteration database (`SIGNOFF OPEN`, 22 passed; routing, drc with the `tool:`
+row M4.W.3, lvs, slack, clocks, electrical and levels open). No `--release` run was made at
+the top, since it has no routed database without violations. A `make signoff` from an empty
+build took 1 hour 27 minutes to the end of the partitions' flows and views (both side by
+side), and the top's flow then took 38 minutes through its global routing stage and about 2.5 hours more
+to its eighteenth iteration of detailed routing; the top's final stage, sign-off and the
+scripts would come on top of that.
 
 To rebuild the hand-off views from a routed build: `make handoff`
 (`HANDOFF_OUT` sets the folder, `build/handoff` by default), then
