@@ -174,17 +174,23 @@ endpoint, the top's output ``scan_out[4]``, whose path leaves the stager's west 
 pin is within 4 ps of S5's. Hold repair added 127 buffers.
 
 Detailed routing went 25,709, 10,699, 8,623, 2,942, 1,827, 1,362, 1,015, 790, 619, 534, 386,
-320, 206, 182, 103 and 89 in sixteen iterations (REL at the same point: 266). Of the 89
-markers in its iteration report, 83 lie at x 0 to 20 um, y 60 to 120 um, beside the stager's
-west end again (31 on M6, 25 on M3, 16 on M2, 13 on M4). The session's work was landed
-during the seventeenth iteration, and T7 ended with the session: it has no final database,
-so no new layout picture of the top was made.
+320, 206, 182, 103, 89, 73, 82, 44, 38 and 32 in twenty iterations, in about two hours
+beside the other runs (REL after sixteen: 266; final-10 T6 after twenty: 93). Of the 89
+markers in its iteration-15 report, 83 lay at x 0 to 20 um, y 60 to 120 um, beside the
+stager's west end again. Of the last 32, 29 lie at x 0 to 40 um (16 at y 100 to 120 um, beside
+the stager's north-west corner and the north channel's mouth) and three are ``Rect Only`` on
+M6 at x 120 um on a clock trunk net, as in T6; 17 are spacing and 10 shorts, on M3 (13), M6
+(10), M2 (5), M4 (3) and M5 (1). The final stage's routing repair then met ``DRT-1231`` again
+(no access point on the scan enable of ``u_sequencer.slot_field[15][7]``), took that net's
+wires off and routed once more; it was in that second attempt when the session's work was
+landed, and T7 ended with it: it has no final database, so no sign-off and no new layout
+picture of the top.
 
 What stands for the top
 -----------------------
 
 Three runs on the committed top flow (T6, REL, T7) each left their last markers in the same
-place: the column beside the stager's west end and the mouth of the channel at its south-west
+place (T7, the best, 32 after twenty iterations): the column beside the stager's west end and the mouth of the channel at its south-west
 corner, where the stager's 179 west pins, the column's own logic and the nets that climb to
 M7 over the stager's edge meet. Neither a higher density nor a free strip of rows helped at
 placement or at the first global route. Causes not yet tried: the stager's west pins spread

@@ -733,11 +733,11 @@ from place-4 on it is the commit of the flow that ran.
    * - final-11 T7
      - 66c1772
      - ``mxu``
-     - sixteen iterations of detailed routing, not ended; on S6's views
+     - twenty iterations of detailed routing; final stage's routing repair not ended; on S6's views
      - -134.2 (global route)
      - 
      - 
      - 191
-     - 89 after 16
+     - 32 after 20
      - 
      - final-11

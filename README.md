@@ -34,7 +34,9 @@ inside and -8.3 ps on outputs, with four slew pins (worst 0.3346 ns). S6's own r
 `SIGNOFF FAIL` only because the pending row for its clocks still stood; the row is gone, and
 the `clocks` group alone then passed (S6C). A higher placement density for the top (0.94)
 overflowed its first global route by 1,604 against 167 at 0.88, and a cell-free strip beside
-the stager's west pins did not lower the overflow at placement: neither was kept.
+the stager's west pins did not lower the overflow at placement: neither was kept. On the
+stager of 66c1772 the top (T7) routed to 32 markers after twenty iterations, the fewest yet,
+beside the stager's west end; it has no final database or sign-off yet.
 
 Run final-10 (run record final-10) routed the stager to the end again, twice, and changed
 the top's flow; it built no top on the new stager. With rows cut at the keep-out's north-east
@@ -222,7 +224,9 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   the south channel (x 0 to 20 um, y 60 to 120 um), where the stager's 179
   west pins meet the column's logic: 93 after twenty iterations in final-10
   T6, 266 after sixteen in the release run (REL; 1,293 after eighteen, not
-  ended), 89 after sixteen on the stager of 66c1772 (T7, not ended). A
+  ended), and 32 after twenty on the stager of 66c1772 (T7; 29 of them at x 0
+  to 40 um, three on a clock trunk at x 120 um), whose final stage's routing
+  repair had not ended. A
   density of 0.94 overflowed the first global route by 1,604 (0.88: 167), and
   a cell-free strip of the column beside those pins did not lower the
   overflow at placement. Setup after the routing stage's repair: -58.9 ps
