@@ -110,6 +110,10 @@ Port skew 32.1 ps (S5: 52.4), clock skew 54.8 ps (S5: 73.4), hold +5.7 ps, cell 
 ``l2w_ready`` (both inputs at their budget), the output miss halved, and the four slew pins
 are now a long-wire repeater pair's.
 
+``runs/mxu_stager-final-11.png`` is S6's routed stager, drawn by ``make
+build/flow/pictures/mxu_stager-view.png`` (``scripts/layout_view.py``) without the supply
+grid: the banks, the keep-out and the clock nets.
+
 Top: the column's overflow (X1 to X4)
 -------------------------------------
 
