@@ -4,7 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Core clock at the shift rate
 create_clock -name core_clk -period 10000 [get_ports core_clk]
-# The top's tree reaches the clock pin 220 ps after the core_clk port
+# The top's tree reaches the clock pin 220 ps after its root, the budget of the Integration notes,
+# Budgets (the root is 40 ps after the core_clk port)
 set_clock_latency -source 220 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

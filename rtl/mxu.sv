@@ -153,7 +153,9 @@ module mxu #(
     );
 
     // Register the partitions' reset
-    always_ff @(posedge core_clk) begin
+    // It is asserted with core_rst_n, before any edge, so that the partitions take their reset
+    // at the same edge as the sequencer however short rst_n is, and released one edge after it.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             partition_rst_n <= 1'b0;
         end else begin
@@ -553,8 +555,9 @@ module mxu #(
     assign scan_out     = scan_link[5];
 
     // Gate the handshake outputs until the partitions are reset
-    // The raw reset closes the ports at once and the partitions' registered reset keeps them
-    // closed, since a reset of one or two cycles ends before the stager's registers clear.
+    // The raw reset closes the ports at once. The partitions' reset falls with it, through the
+    // synchronizer and the partition reset register, and keeps them closed until it is released,
+    // one edge after the sequencer's: by then every partition register holds its reset value.
     logic ports_open;
     assign ports_open    = rst_n & partition_rst_n;
     assign cmd_ready     = sequencer_cmd_ready & ports_open;

@@ -128,8 +128,17 @@ module mxu_quadrant #(
     assign scan_out = '0;
 
     // Register the reset and the override
-    always_ff @(posedge core_clk) begin
-        rst_n_q <= rst_n;
+    // The reset register is asserted with rst_n, before any edge, and released at the first edge
+    // after it; in test mode it only samples rst_n.
+    logic rst_clear_n;
+    assign rst_clear_n = rst_n | scan_mode;
+
+    always_ff @(posedge core_clk or negedge rst_clear_n) begin
+        if (!rst_clear_n) begin
+            rst_n_q <= 1'b0;
+        end else begin
+            rst_n_q <= rst_n;
+        end
     end
 
     always_ff @(posedge core_clk) begin

@@ -274,8 +274,17 @@ module mxu_stager #(
     assign scan_out = 8'd0;
 
     // Register the partition reset
-    always_ff @(posedge core_clk) begin
-        reset_n <= rst_n;
+    // It is asserted with rst_n, before any edge, and released at the first edge after it; in test
+    // mode the register only samples rst_n.
+    logic reset_clear_n;
+    assign reset_clear_n = rst_n | scan_mode;
+
+    always_ff @(posedge core_clk or negedge reset_clear_n) begin
+        if (!reset_clear_n) begin
+            reset_n <= 1'b0;
+        end else begin
+            reset_n <= rst_n;
+        end
     end
 
     // Register the issue ports

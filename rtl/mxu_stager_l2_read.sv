@@ -106,6 +106,7 @@ module mxu_stager_l2_read (
     logic         capture_clk;
     logic [511:0] capture_data;
     logic         capture_valid;
+    logic         skid_allowed;
 
     logic [1:0]   used_a;
     logic [1:0]   used_b;
@@ -259,6 +260,13 @@ module mxu_stager_l2_read (
     // entry or a new request, so it drives one gate and the valid bit.
     assign port_free = !l2r_req_valid | l2r_req_ready;
 
+    // Move the skid entry to the port only while the limit in force allows one more accepted
+    // request. The tag count holds the skid entry, the port's request (taken now or not) and
+    // every request accepted and unanswered, so the entry may go while the count is at most
+    // the limit; a limit lowered while the L2 holds the port keeps the entry back until enough
+    // responses have come.
+    assign skid_allowed = tag_count <= limit;
+
     mxu_icg u_port_gate (
         .clk         (clk),
         .enable      (port_free | !rst_n),
@@ -272,8 +280,8 @@ module mxu_stager_l2_read (
             skid_valid    <= 1'b0;
             ev_ld_reqd    <= 1'b0;
         end else begin
-            l2r_req_valid <= port_free ? (skid_valid | generate_request) : 1'b1;
-            skid_valid    <= !port_free & (skid_valid | generate_request);
+            l2r_req_valid <= port_free ? (skid_valid ? skid_allowed : generate_request) : 1'b1;
+            skid_valid    <= skid_valid ? !(port_free & skid_allowed) : (!port_free & generate_request);
             ev_ld_reqd    <= l2r_req_valid & l2r_req_ready & port_last;
         end
     end
