@@ -221,9 +221,9 @@ domain holds the default configuration.
 
 ``cmd_ready``, ``l2r_req_valid``, ``l2r_rsp_ready``, ``l2w_valid`` and
 ``tok_release`` are gated at the pins by the raw ``rst_n`` and by the
-partition reset register, so they are low from the moment ``rst_n`` falls
-until the partitions' registers hold their reset values, however short the
-reset. ``ring_out`` is 0 while ``ring_rst_n`` is
+partition reset register, which is cleared as soon as ``rst_n`` falls, so
+they are low from that moment until the partitions' registers hold their
+reset values, however short the reset. ``ring_out`` is 0 while ``ring_rst_n`` is
 asserted. When ``rst_n`` falls, the L2 must discard the read responses
 that it still owes to the block, because a load after the reset would
 otherwise take them as its data. The Interface page (section Resets)

@@ -365,8 +365,10 @@ The L2 returns reads in request order and must hold every response that it
 owes until ``l2r_rsp_ready`` is high. A read returns the data of every write
 that the L2 accepted before the read request, and of none that it accepted
 after it. The number of read requests accepted and not yet answered is at
-most the ring's read request limit. When ``rst_n`` falls, the L2 discards
-every response that it owes to the unit.
+most the ring's read request limit. When a lowered limit takes effect, a
+request already on offer may still be accepted, and no further request is
+offered until the count is below the new limit. When ``rst_n`` falls, the L2
+discards every response that it owes to the unit.
 
 Store latency
 ~~~~~~~~~~~~~

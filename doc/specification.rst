@@ -76,17 +76,23 @@ which ``ring_clk`` clocks. Control registers (valids, states, counters,
 pointers) use a synchronous reset, since no scan flip-flop of the kit has an
 asynchronous one. Data registers (operands, products, sums, accumulators,
 port fields, line buffers) have no reset, because every one of them is
-written before a valid flag lets it be used. The reset synchronizers' own
-flip-flops are the only ones with an asynchronous reset.
+written before a valid flag lets it be used. Only the reset synchronizers'
+flip-flops, the partition reset register and each partition's reset register
+at its port have an asynchronous reset. They have no scan twin in the kit and
+stay off the scan chains.
 
 ``rst_n`` enters ``mxu_reset_sync`` in the top. Its output resets the top's
-core-domain logic and feeds the partition reset register, whose output is
+core-domain logic and clears the partition reset register, whose output is
 the ``rst_n`` port of the stager and of each quadrant. Each partition
-registers its ``rst_n`` once more at its port. A partition therefore leaves
-reset two cycles after the top's sequencer. The handshake outputs are gated
-at the pins by the raw ``rst_n`` and by the partition reset register, so that
-no transfer happens while the reset travels, even when ``rst_n`` rises again
-before the partitions' registers are reset.
+registers its ``rst_n`` once more at its port. Both registers are cleared
+asynchronously by the reset that feeds them and released at a ``core_clk``
+edge, so every partition register takes its reset at the same edge as the
+sequencer, however short the ``rst_n`` pulse, even one that holds no edge.
+A partition leaves reset two cycles after the sequencer. In ``scan_mode`` the
+partitions' registers are not cleared and only sample their ``rst_n``. The
+handshake outputs are gated at the pins by the raw ``rst_n`` and by the
+partition reset register, so that no transfer happens from the fall of
+``rst_n`` until the partitions' registers hold their reset values.
 
 ``ring_rst_n`` enters a second ``mxu_reset_sync`` on ``ring_clk``. A third
 synchronizer carries the ring reset into the core domain (see Ring
