@@ -11,6 +11,7 @@ module mxu_tb;
   localparam bit [47:0] CHECK_BASE = 48'h0000_7F00_0000;
   localparam bit [47:0] ORDER_BASE = 48'h0000_0550_0000;
   localparam bit [47:0] MODELS_BASE = 48'h0000_0660_0000;
+  localparam bit [47:0] PULSE_BASE = 48'h0000_0880_0000;
   localparam bit [47:0] WORKLOAD_A = 48'h0000_1000_0000;
   localparam bit [47:0] WORKLOAD_B = 48'h0000_2000_0000;
   localparam bit [47:0] WORKLOAD_C = 48'h0000_3000_0000;
@@ -26,6 +27,10 @@ module mxu_tb;
   localparam real RING_RESET_SETTLE_NS = 200.0;
   localparam int MOST_ERRORS = 25;
   localparam int CASE_CYCLES = 6000;
+  localparam int PULSES_OFFERED = 12;
+  localparam int PULSES_IDLE = 60;
+  localparam int PULSE_CYCLES = 1000;
+  localparam int STALL_LATENCY = 300;
 
   // Clocks, resets and ports
   logic core_clk = 0;
@@ -140,6 +145,10 @@ module mxu_tb;
   bit [4:0] station_limit = DEFAULT_RD_LIMIT;
   bit station_cg = DEFAULT_CG_OVERRIDE;
   int unsigned max_outstanding = 0;
+  bit limit_settled = 1;
+  bit offer_kept = 0;
+  bit [47:0] kept_address = 0;
+  bit over_limit_seen = 0;
 
   // Events and figures
   longint unsigned last_progress = 0;
@@ -211,24 +220,23 @@ module mxu_tb;
           fail($sformatf("handshake output high while rst_n is low: cmd_ready %b l2r_req_valid %b l2r_rsp_ready %b l2w_valid %b tok_release %h",
                          cmd_ready, l2r_req_valid, l2r_rsp_ready, l2w_valid, tok_release));
         end
-        if (!in_core_reset) begin
-          in_core_reset = 1;
-          model.reset_core();
-          l2.discard();
-          probe_armed = 0;
-          probe_active = 0;
-          commands_since_reset = 0;
-          core_resets++;
-        end
         rst_low_cycle = cycle;
       end else begin
         if (in_core_reset) begin
           in_core_reset = 0;
           rst_high_cycle = cycle;
         end
+
+        // Check the pins until the partitions have left reset
+        // A pulse of rst_n between two edges counts from the edge before it, as if rst_n had been low there.
         if (cmd_ready && cycle < rst_low_cycle + CMD_READY_AFTER_RESET) begin
-          fail($sformatf("cmd_ready high %0d cycles after rst_n rose, expected no earlier than %0d",
+          fail($sformatf("cmd_ready high %0d cycles after rst_n rose, expected no earlier than %0d (Interface, Resets)",
                          cycle - rst_low_cycle, CMD_READY_AFTER_RESET));
+        end
+        if (cycle < rst_low_cycle + CMD_READY_AFTER_RESET
+            && (l2r_req_valid || l2r_rsp_ready || l2w_valid || tok_release != 0)) begin
+          fail($sformatf("handshake output high %0d cycles after rst_n rose: l2r_req_valid %b l2r_rsp_ready %b l2w_valid %b tok_release %h, expected low until the partitions are reset (Interface, Port timing)",
+                         cycle - rst_low_cycle, l2r_req_valid, l2r_rsp_ready, l2w_valid, tok_release));
         end
 
         // Check tokens against the oldest release
@@ -250,11 +258,36 @@ module mxu_tb;
           fail($sformatf("read request of line %h while an older store to it waits, expected the write first",
                          l2r_req_addr));
         end
-        if (l2r_req_valid && l2r_req_ready) begin
-          if (l2.outstanding() >= allowed_limit()) begin
-            fail($sformatf("read request accepted with %0d reads outstanding, expected at most rd_limit %0d",
-                           l2.outstanding() + 1, allowed_limit()));
+
+        // Note the request on offer when a new limit takes effect
+        if (!limit_settled && $realtime >= limit_settles) begin
+          limit_settled = 1;
+          offer_kept = l2r_req_valid;
+          kept_address = l2r_req_addr;
+          if (offer_kept && l2.outstanding() >= limit_now) begin
+            $display("%0.1f ns: rd_limit %0d in force with %0d reads outstanding and request %h on offer", $realtime,
+                     limit_now, l2.outstanding(), l2r_req_addr);
           end
+        end
+        if (!l2r_req_valid || l2r_req_addr != kept_address) offer_kept = 0;
+
+        // Hold the reads outstanding to the limit in force
+        // The request on offer when a lower limit takes effect may still be taken, because an offer stands until it is.
+        if (l2r_req_valid && !offer_kept && l2.outstanding() >= allowed_limit()) begin
+          if (!over_limit_seen || l2r_req_ready) begin
+            fail($sformatf("read request %h %s with %0d reads accepted and unanswered, expected fewer than rd_limit %0d (Interface, Read requests and responses)",
+                           l2r_req_addr, l2r_req_ready ? "accepted" : "offered", l2.outstanding(), allowed_limit()));
+          end
+          over_limit_seen = !l2r_req_ready;
+        end else begin
+          over_limit_seen = 0;
+        end
+        if (l2r_req_valid && l2r_req_ready) begin
+          if (offer_kept) begin
+            $display("%0.1f ns: request %h on offer since rd_limit %0d took effect taken with %0d reads outstanding",
+                     $realtime, l2r_req_addr, limit_now, l2.outstanding());
+          end
+          offer_kept = 0;
           problem = model.match_read(l2r_req_addr, l2r_req_mask);
           if (problem != "") fail(problem);
           l2.request(l2r_req_addr, cycle, port_random.range(latency_min, latency_max));
@@ -375,6 +408,22 @@ module mxu_tb;
           l2r_rsp_data <= port_random.wide();
         end
       end
+    end
+  end
+
+  // Take the core reset when rst_n falls, which may be between two edges
+  // The L2 drops what it owed at once and withdraws a response on offer with it.
+  always @(negedge rst_n) begin : reset_monitor
+    if (started && !in_core_reset) begin
+      in_core_reset = 1;
+      model.reset_core();
+      l2.discard();
+      l2r_rsp_valid = 0;
+      probe_armed = 0;
+      probe_active = 0;
+      commands_since_reset = 0;
+      core_resets++;
+      rst_low_cycle = cycle;
     end
   end
 
@@ -517,6 +566,7 @@ module mxu_tb;
     limit_margin = ($realtime < limit_settles && limit_margin > limit_now) ? limit_margin : limit_now;
     limit_now = effective_limit(limit);
     limit_settles = $realtime + LIMIT_SETTLE_NS;
+    limit_settled = 0;
     station_limit = 5'(limit);
     station_cg = cg;
     $display("%0.1f ns: ring update rd_limit %0d cg_override %0d", $realtime, limit, cg);
@@ -605,6 +655,60 @@ module mxu_tb;
     set_ports(saved[0], saved[1], saved[2], saved[3], saved[4], saved[5]);
   endtask
 
+  // Lower rd_limit to 0 while the L2 holds a read request on offer and answers reads late
+  // The new value is shifted in beforehand, so that only the update falls inside the stall.
+  task automatic limit_under_stall(bit [47:0] base);
+    string name;
+    bit [RING_BITS-1:0] unused;
+    int unsigned saved[6];
+    int unsigned reads_before;
+    int unsigned responses_before;
+    longint unsigned start;
+    name = "rd_limit lowered while the L2 holds a request";
+    saved = '{cmd_gap_percent, req_ready_percent, rsp_gap_percent, write_ready_percent, latency_min, latency_max};
+    ring_write(18, station_cg);
+    u_ring.exchange({80'd0, station_cg, 5'd0}, unused);
+    while ($realtime < limit_settles) @(negedge core_clk);
+
+    // Start six tile loads and stall the requests once seven or more are outstanding
+    set_ports(0, 100, 0, 100, STALL_LATENCY, STALL_LATENCY);
+    $display("%0.1f ns: %s: six tile loads under rd_limit 18, reads answered after %0d cycles", $realtime, name,
+             STALL_LATENCY);
+    for (int n = 0; n < 6; n++) send(load_tile_command(n % 2, n / 2 % 2, 1, base + 48'(512 * n)));
+    for (int n = 0; n < 200 && l2.outstanding() < 7; n++) @(negedge core_clk);
+    hold_req_ready_low = 1;
+    responses_before = responses_taken;
+    wait_cycles(20);
+    $display("%0.1f ns: %s: l2r_req_ready held low with %0d reads outstanding and request %h on offer", $realtime,
+             name, l2.outstanding(), l2r_req_addr);
+
+    // Copy rd_limit 0 into the station and end the stall well after it takes effect
+    // Start from a falling ring edge, because update_now holds ring_update only until the next one.
+    @(negedge ring_clk);
+    u_ring.update_now();
+    note_update(0, station_cg);
+    while ($realtime < limit_settles) @(negedge core_clk);
+    wait_cycles(30);
+    if (!offer_kept || l2.outstanding() < 2 || responses_taken != responses_before) begin
+      fail($sformatf("bench fault: %s: request on offer %b, %0d reads outstanding and %0d answered in the stall, expected an offer, 2 or more and none",
+                     name, offer_kept, l2.outstanding(), responses_taken - responses_before));
+    end
+    reads_before = reads_accepted;
+    hold_req_ready_low = 0;
+    $display("%0.1f ns: %s: l2r_req_ready high again with %0d reads outstanding", $realtime, name, l2.outstanding());
+
+    // Count the reads taken before the first response
+    start = cycle;
+    while (responses_taken == responses_before && cycle - start < STALL_LATENCY) @(negedge core_clk);
+    $display("%0.1f ns: %s: requests taken after the stall before the first response %0d, expected 1, the one on offer",
+             $realtime, name, reads_accepted - reads_before);
+
+    // Let the loads finish from a fast L2
+    set_ports(0, 100, 0, 100, 5, 10);
+    sync();
+    set_ports(saved[0], saved[1], saved[2], saved[3], saved[4], saved[5]);
+  endtask
+
   // Assert the core reset alone, then offer a command in the first cycle after it
   task automatic core_reset(string when, int unsigned low_cycles, bit [63:0] first_command, bit offer_during);
     int unsigned saved_gap;
@@ -680,6 +784,80 @@ module mxu_tb;
     end
   endtask
 
+  // Pulse rst_n between two core_clk edges in mid-traffic, then run a tile pair, an MMA and stores
+  // With offer set the first edge after the pulse sees a release offered and the L2 ready for a read and a write.
+  // Without it nothing is offered at that edge, and the commands follow once cmd_ready is high.
+  task automatic pulse_reset(bit offer, int unsigned pulse, bit [47:0] base);
+    string name;
+    real width_ns;
+    real gap_ns;
+    real fall_ns;
+    int unsigned reads_owed;
+    int unsigned writes_owed;
+    int unsigned tokens_owed;
+    int unsigned ready_edge;
+    bit [63:0] first_command;
+    bit [3:0] tile;
+    if (offer) name = $sformatf("reset pulse %0d with a release and the L2 ready", pulse);
+    else name = $sformatf("reset pulse %0d with nothing offered", pulse);
+
+    // Start tile loads, stores, MMAs and releases
+    tile = 4'(pulse % 16);
+    send(load_tile_command(pulse % 2, pulse / 2 % 2, 1, base));
+    send(slice_command(1, pulse % 2, tile, 3'(pulse % 8), base + 48'h1000));
+    send(mma_command(tile, pulse / 2 % 2, pulse % 2, 1, 0, 0));
+    send(load_tile_command(!pulse[0], pulse / 2 % 2, 1, base + 48'h200));
+    send(next_release());
+    random_traffic(10);
+    for (int n = 0; n < 200 && l2.outstanding() == 0; n++) @(negedge core_clk);
+    wait_cycles(stimulus.below(24));
+
+    // Fall after an edge and rise at least 100 ps before the next
+    width_ns = period_ns * 0.05 * stimulus.range(1, 9);
+    gap_ns = period_ns * (0.1 + 0.05 * stimulus.below(3));
+    fall_ns = period_ns - gap_ns - width_ns;
+    @(posedge core_clk);
+    #(fall_ns);
+    reads_owed = l2.outstanding();
+    writes_owed = model.writes.size();
+    tokens_owed = model.releases.size();
+    rst_n = 0;
+    program_queue.delete();
+    first_command = next_release();
+    if (offer) begin
+      send(first_command);
+      cmd_valid = 1;
+      cmd_data = first_command;
+    end else begin
+      cmd_valid = 0;
+    end
+    l2r_req_ready = offer;
+    l2w_ready = offer;
+    #(width_ns);
+    rst_n = 1;
+    $display("%0.1f ns: %s, %0.0f ps from %0.2f ns after an edge, %0d reads, %0d writes and %0d tokens owed", $realtime,
+             name, 1000.0 * width_ns, fall_ns, reads_owed, writes_owed, tokens_owed);
+
+    // Find the first edge with cmd_ready high
+    #(0.05 * period_ns);
+    ready_edge = 1;
+    while (!cmd_ready && ready_edge < 200) begin
+      @(negedge core_clk);
+      ready_edge++;
+    end
+    if (!cmd_ready) hang(name, "cmd_ready low for 200 cycles after the pulse");
+    else $display("%0.1f ns: cmd_ready high at edge %0d after the pulse", $realtime, ready_edge);
+
+    // Load a tile pair, multiply it and store two rows
+    if (!offer) send(first_command);
+    send(load_tile_command(0, pulse % 2, 1, base + 48'h400));
+    send(load_tile_command(1, pulse % 2, 1, base + 48'h600));
+    send(mma_command(tile, pulse % 2, pulse % 2, pulse / 2 % 2, 1, 1));
+    send(slice_command(1, 0, tile, 3'(pulse % 8), base + 48'h2000));
+    send(slice_command(1, 1, tile, 3'((pulse + 3) % 8), base + 48'h2020));
+    close_case(name, PULSE_CYCLES, "expected the commands after the reset to run as any other (Interface, Resets)");
+  endtask
+
   // Assert the ring reset alone
   // Keep the read limit in force until the reset ends, because the defaults reach the core domain only after it.
   task automatic ring_reset(string when, int unsigned ring_cycles);
@@ -695,6 +873,7 @@ module mxu_tb;
     limit_margin = kept > DEFAULT_RD_LIMIT ? kept : DEFAULT_RD_LIMIT;
     limit_now = DEFAULT_RD_LIMIT;
     limit_settles = $realtime + RING_RESET_SETTLE_NS;
+    limit_settled = 0;
   endtask
 
   // Put a command on the pins at once, ahead of the next rising edge
@@ -900,6 +1079,11 @@ module mxu_tb;
       short_reset_store(POOL_BASE + 48'h8000 + 48'(low_cycles * 'h4000), low_cycles, low_cycles == 1 ? 6 : 0, 11);
       short_reset_load(OPERAND_BASE + 48'h1000 + 48'(low_cycles * 'h1_0000), low_cycles, 0, 23);
     end
+
+    // Reset pulses between two edges
+    set_ports(0, 100, 0, 100, 10, 30);
+    for (int pulse = 0; pulse < PULSES_OFFERED; pulse++) pulse_reset(1, pulse, PULSE_BASE + 48'(pulse * 'h4000));
+    for (int pulse = 0; pulse < PULSES_IDLE; pulse++) pulse_reset(0, pulse, PULSE_BASE + 48'(pulse * 'h4000));
     check_status("at the end");
   endtask
 
@@ -1249,14 +1433,17 @@ module mxu_tb;
   endtask
 
   // Close a case with a release and give it a deadline
-  task automatic close_case(string name);
+  task automatic close_case(string name, int unsigned limit = CASE_CYCLES, string expected = "");
     longint unsigned start;
     send(next_release());
     start = cycle;
     @(negedge core_clk);
-    while ((program_queue.size() != 0 || !model.idle()) && cycle - start < CASE_CYCLES) @(negedge core_clk);
-    if (program_queue.size() != 0 || !model.idle()) hang(name, $sformatf("not complete in %0d cycles", CASE_CYCLES));
-    $display("%0.1f ns: %s complete, token after %0d cycles", $realtime, name, cycle - start);
+    while ((program_queue.size() != 0 || !model.idle()) && cycle - start < limit) @(negedge core_clk);
+    if (program_queue.size() != 0 || !model.idle()) begin
+      hang(name, $sformatf("not complete in %0d cycles%s", limit, expected == "" ? "" : {", ", expected}));
+    end else begin
+      $display("%0.1f ns: %s complete, token after %0d cycles", $realtime, name, cycle - start);
+    end
   endtask
 
   // Store all eight slices of a tile
@@ -1583,6 +1770,7 @@ module mxu_tb;
     set_ports(5, 90, 5, 90, 5, 25);
     check_config("after power-up");
     check_status("after power-up");
+    limit_under_stall(MEASURE_BASE + 48'h8000);
     load_operands(OPERAND_BASE);
     clear_tiles();
     for (int n = 0; n < 6; n++) begin
