@@ -35,7 +35,8 @@ First review
      - ``l2r_rsp_ready`` throttles, two line buffers per operand, and the
        ring's read request limit bounds requests outstanding.
      - ``test=random`` runs (random latency and response backpressure, limit
-       checked by the L2 model), stager cell count in runs/
+       checked by the L2 model), ``test=config`` (limit lowered while the L2 holds a
+       request), stager cell count in runs/
    * - R3
      - An 8-entry queue and a blanket read-after-write rule drained the
        pipeline at each tile change.
@@ -127,7 +128,7 @@ First review
      - Handshake outputs gated at the pins by the raw reset and by the partitions'
        registered reset.
      - ``test=reset_core`` (no transfer while ``rst_n`` is low), ``test=reset_short``
-       (resets of one and two cycles)
+       (resets of one and two cycles, and pulses of 50 to 450 ps between two edges)
    * - R17
      - A malformed release was dropped and the core waited for ever.
      - minor
@@ -213,7 +214,8 @@ again, and caught 28 of 30 and 18 of 20.
    * - 20
      - ``pl_valid_q`` of ``u_quadrant1`` loses its reset
      - The stager's ``pl_valid`` register is reset at the same edges, since both register the
-       partition reset once at their port, and a reset lasts at least two edges. The register
+       partition reset once at their port, in registers that are cleared together and released
+       at the same edge, and a partition's reset lasts at least four edges. The register
        therefore takes 0 at the second reset edge. The one bank read inside the reset reaches
        only data that is qualified by reset valid bits.
    * - 23
