@@ -90,6 +90,8 @@ export PLACE_DENSITY = 0.88
 # estimate counts most tiles over them as overflowed, and the mode only reverts to its first
 # snapshot after ten rounds (GPL-0089).
 export GPL_ROUTABILITY_DRIVEN = 0
+# The first global placement, without pins, starts from the west column (flow/mxu/place_seed.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(MXU_FLOW)/place_seed.tcl
 export PRE_GLOBAL_PLACE_TCL = $(MXU_FLOW)/buffer_ports.tcl
 # Every port gets a BUFx4. Left to choose, buffer_ports takes the smallest buffer, which with
 # the HB delay cells freed is HB3xp67: 1,366 delay cells stood at the top's pins.
