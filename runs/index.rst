@@ -807,3 +807,47 @@ from place-4 on it is the commit of the flow that ran.
      - 34 after 20
      - 
      - final-12
+   * - final-13 P1
+     - 5ea93db
+     - ``mxu``
+     - first global placement without pins, from cells spread over the west column (CI's floorplan, 4 and 7 threads)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final-13
+   * - final-13 R13
+     - 5ea93db
+     - ``mxu_quadrant``
+     - sign-off PASS, 28 passed (mended RTL, empty build)
+     - +9.4
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 3,132.3
+     - final-13
+   * - final-13 R13
+     - 5ea93db
+     - ``mxu_stager``
+     - sign-off OPEN, 25 passed; slack, clocks and electrical open
+     - -45.2 (outputs)
+     - -0.06
+     - +4.1
+     - 
+     - 0
+     - 3,811.9
+     - final-13
+   * - final-13 R13
+     - 5ea93db
+     - ``mxu``
+     - routing stage; detailed routing stopped in its sixteenth iteration, not converging
+     - -368.9 (global route)
+     - -11.78
+     - 
+     - 353
+     - 3,410 after 15
+     - 
+     - final-13

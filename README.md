@@ -15,11 +15,38 @@ with twelve `fakeregfile_64x64` SRAMs.
 ## Status
 
 The RTL is complete at full size and passes its testbench. It was frozen at
-commit 1485244; the one change since, at ea18d98, keeps the top's handshake
-outputs gated until the partitions have taken their reset, for the failing
-bench run `test=reset_short` (resets of one and two cycles). Every level has
-its clock tree and scan chains. Only `SIGNOFF PASS` from `signoff` counts,
-and every measured miss stands in `signoff/pending` with its figure.
+commit 1485244. Two changes followed: ea18d98 keeps the top's handshake outputs
+gated until the partitions have taken their reset (bench run `test=reset_short`,
+resets of one and two cycles), and 771a23f mends two faults found by simulation
+at 11cc8e1. A `rst_n` pulse with no `core_clk` edge inside it reached the
+partitions an edge after the sequencer, so the pins opened early and events from
+before the reset were counted after it; the partition reset register and the
+partitions' own reset registers now clear asynchronously and release at an edge.
+A lowered `rd_limit` let the stager's skid request reach the L2 above the new
+limit; the skid entry now waits for the limit. The bench checks both (runs
+`test=reset_short` and `test=config`, commit 317e516), and they fail on
+11cc8e1. The same commit sets the quadrant's clock source latency to its
+budget, 290 ps. Every level has its clock tree and scan chains. Only
+`SIGNOFF PASS` from `signoff` counts, and every measured miss stands in
+`signoff/pending` with its figure.
+
+Release 1.0 (commit 2df7637, below) predates 771a23f and carries both faults.
+No top has been routed from the mended RTL yet.
+
+Run final-13 (run record final-13) laid the design out again from an empty build
+folder on the mended RTL (`make signoff FLOW_CORES=7 SIGNOFF_SIDE_CORES=2`, commit
+5ea93db). The quadrant gives `SIGNOFF PASS` (28 checks; setup +9.4 ps, hold
++6.2 ps). The stager gives `SIGNOFF OPEN` (25 passed): internal setup is met, but
+four outputs miss by up to 45.2 ps, two pins exceed the slew limit, and one
+register of the L2 write port's gated clock, hung 93 um from its branch buffer,
+reads 146.1 ps of clock slew at TT. The top's first global placement, which
+ignores the pins, diverged on the new netlist (GPL-0305, in CI as well). It now
+starts from cells spread over the west column (commit 5ea93db, P1). The top's
+routing stage then ended with congestion, with the sequencer's line check at
+-368.9 ps, and detailed routing stood at 3,410 markers after fifteen iterations
+(release run: 32 after twenty). It was stopped as not converging. R13 therefore
+has no top sign-off, flat timing, clock table or top hand-off views. The top's
+figures below are still the release run's, on the RTL before the mends.
 
 Run final-12 (run record final-12) is the release run of 1.0: `make signoff` from a clean
 clone of commit 2df7637 with an empty build folder, in one piece, in 4 h 43 min on a new
@@ -99,7 +126,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +27.1 ps, hold +6.6 ps, both modes, SS and FF, extracted; stager: setup -16.9 ps inside and -8.3 ps on outputs, hold +5.7 ps; top (routed to 32 markers): setup -200.9 ps (L2 read data into the stager) and -57.3 ps on `scan_out[4]`, hold +9.4 ps; misses, in `signoff/pending` | final-12 REL |
+| Clock | 1.0 GHz | quadrant: setup +9.4 ps, hold +6.2 ps, both modes, SS and FF, extracted; stager: internal setup met, -45.2 ps on 4 outputs, hold +4.1 ps (final-13 R13, mended RTL); top (routed to 32 markers, RTL before the mends): setup -200.9 ps (L2 read data into the stager) and -57.3 ps on `scan_out[4]`, hold +9.4 ps (final-12 REL); misses, in `signoff/pending` | final-13 R13, final-12 REL |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
@@ -155,7 +182,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   level), and the floorplan check in CI. Each fails on its bad cases, and the
   clock table's case must now break a limit with figures of its own, not only
   those that the design itself breaks.
-- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-9; final-8 from an empty build, final-9 on the RTL of ea18d98).
+- The quadrant: `SIGNOFF PASS`, 28 checks (runs final-3 to final-9; final-8 from an empty build, final-9 on the RTL of ea18d98, final-13 R13 from an empty build on the mended RTL of 771a23f).
 - The stager's clock slew, hold, scan input buffers, chains ending at their
   `scan_out` pins and detailed routing (0 violations), run final-8; its
   internal setup, met in final-7, misses again in final-8 (see Open).
@@ -167,7 +194,10 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   edge after it (`test=reset_core`, `test=reset_ring`), and core resets of
   one and two cycles late in a store and along a tile load
   (`test=reset_short`, which failed on the top before commit ea18d98 and
-  passes since).
+  passes since), and pulses of 50 to 450 ps between two edges, with and
+  without an access at the next edge (`test=reset_short`, and `test=config`
+  for `rd_limit` lowered while the L2 holds a request; both fail on 11cc8e1
+  and pass from 771a23f on).
 - Integration notes (`doc/integration.rst`): placement, pins, keep-out,
   supplies, clocks, resets, scan, port timing and the partitions' budgets.
 - The top's structure, crossings, equivalence and RTL comparison checks (runs
@@ -185,6 +215,19 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 
 ### Open
 
+- The mended RTL (771a23f) has no routed top. In final-13 R13 the top's
+  routing stage ended with congestion (first global route 353 overflow, the
+  sequencer's line check at -368.9 ps after the repair's incremental routes)
+  and detailed routing was stopped at 3,410 markers after fifteen iterations.
+  Every figure of the top below and in `signoff/pending` is the release run's
+  (final-12 REL), on the RTL with the two faults. Not tried: a bounded region
+  for the sequencer, and the top's first placement kept to the release run's
+  pin order.
+- The stager on the mended RTL (final-13 R13): outputs -45.2 ps on four
+  endpoints (long wires from the port registers' last buffers to their pins),
+  two slew pins (worst 0.3432 ns), and a clock slew of 146.1 ps at TT on
+  `u_slice/l2w_addr[45]`, hung 93 um from its branch buffer; rows
+  `mxu_stager:slack`, `mxu_stager:electrical` and `mxu_stager:clocks`.
 - The top has no clean routed database. In the release run of 1.0 (final-12
   REL, commit 2df7637) detailed routing ended at 32 markers after twenty
   iterations (the same counts as final-11 T7), 29 of them beside the
@@ -214,7 +257,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   stager's over 54.8 ps (budget 40). The balance's rounds do not always
   narrow the spread: in T8 the fifth round's changes left the column's groups
   60 ps late, and the balance now takes such a round back (commit 0925f18, T9).
-- The stager (release run, final-11 S6's flow): setup -16.9 ps inside
+- The stager in the release run (final-11 S6's flow): setup -16.9 ps inside
   (`l2w_ready` into `u_slice`) and -8.3 ps on eight outputs, four slew pins
   (worst 0.3346 ns, a pair of HB delay cells that the long-wire repair had
   chosen). With the HB cells barred from that repair (commit bd6fdb2, S7):
@@ -232,7 +275,10 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   marker shapes, fails on its bad case).
 - Hand-off (final-12 REL): the stager's views miss their own check by up to
   29.4 ps and the top's by up to 51.6 ps; the partitions' views still carry
-  a BUFx4 driving cell on their data inputs.
+  a BUFx4 driving cell on their data inputs. R13's stager views (final-13 H1)
+  match every input margin exactly and read outputs up to 33.7 ps early at
+  FF, on outputs that end in long wires (102.5 ps of wire on `q2_bc_b[30]`),
+  which the views' lumped output tables give back only in part.
 - The quadrant's surviving mutants 3, 90 and 100 and the top's draw's 20, 23,
   94 and 100 are equivalent by the arguments in the Design review page,
   Surviving mutants, which the mutant check does not prove: it takes the
@@ -242,7 +288,9 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 ## Release 1.0
 
 Release 1.0 is commit 2df7637, cut from the closure's best routed design, which is not signed
-off at the stager or the top. Its release run (final-12 REL, run record final-12) ran `make
+off at the stager or the top. Its RTL has the two faults that commit 771a23f mends (a `rst_n`
+pulse between two edges, and `rd_limit` lowered while the L2 holds a request; Status, above),
+and the quadrant's constraints it ships set the stager's clock latency of 220 ps. Its release run (final-12 REL, run record final-12) ran `make
 signoff FLOW_CORES=7 SIGNOFF_SIDE_CORES=2` once from a clean clone of that commit with an
 empty build folder, in one piece, on this machine, from 20:35 to 01:18 UTC (4 h 43 min); it
 ended with `signoff: failed: flat-timing clock-table handoff signoff-mxu`. Then `signoff run
@@ -263,10 +311,11 @@ comparisons on the stager's and the top's views (row `handoff`); their LEF, GDS 
 checks pass. Each row of `signoff/pending` gives the best figure, its cause and the attempts.
 The figures in the Status table above are this run's where it names final-12 REL.
 
-Main has moved on since 2df7637 by three flow changes, each judged on its own run but not in a
-full build (Status, above): the stager's long-wire repair without the HB cells (bd6fdb2, S7),
-the top's scan outputs without their old repeaters (02d756d, T8) and the balance's guard
-(0925f18, T9).
+Main has moved on since 2df7637 by the RTL mends of 771a23f and by four flow changes: the
+stager's long-wire repair without the HB cells (bd6fdb2, S7), the top's scan outputs without
+their old repeaters (02d756d, T8), the balance's guard (0925f18, T9) and the top's first
+placement started from the west column (5ea93db, P1). The partitions of final-13 R13 were built
+with all of them; no top has been routed with them.
 
 To rebuild the release: clone commit 2df7637, link `build/` to an empty folder, and run `make
 signoff FLOW_CORES=7` (the results repeat only at 7 threads a level). To rebuild the hand-off
