@@ -188,7 +188,8 @@ reset register through one inverter, since the register has only an inverted out
 Commands
 --------
 
-A command is 64 bits. Bits ``[63:61]`` hold the opcode.
+A command is 64 bits. Bits ``[63:61]`` hold the opcode. The core may change
+or withdraw a command that has not been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +357,21 @@ meet on one address or resource.
        release.
    * - Bad command
      - Dropped at acceptance and counted. It orders nothing. A bad release
-       still completes in order.
+       completes as a good one does, after every older command and every
+       older release.
 
 Read requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The L2 returns reads in request order and must hold every response that it
-owes until ``l2r_rsp_ready`` is high. A read returns the data of every write
+The L2 returns reads in request order and keeps every response that it owes
+until the unit takes it. The L2 may lower ``l2r_rsp_valid`` while
+``l2r_rsp_ready`` is low; a response is taken only at an edge at which both
+are high. A read returns the data of every write
 that the L2 accepted before the read request, and of none that it accepted
 after it. The number of read requests accepted and not yet answered is at
-most the ring's read request limit. When a lowered limit takes effect, a
-request already on offer may still be accepted, and no further request is
-offered until the count is below the new limit. When ``rst_n`` falls, the L2
+most the ring's read request limit. When a lower ``rd_limit`` takes effect, a
+request already offered stays offered until the L2 accepts it, and no
+further request is offered until the count is below the new limit. When ``rst_n`` falls, the L2
 discards every response that it owes to the unit.
 
 Store latency
@@ -418,7 +422,10 @@ The station's ring register is 86 bits long. Bit 0 drives ``ring_out`` and
      - status
      - 0
      - Cycles with a command queued or in flight since the core reset,
-       modulo 2\ :sup:`32`.
+       modulo 2\ :sup:`32`. A command counts from its acceptance until up
+       to 4 cycles after it completes; a bad command counts one cycle.
+
+``ring_rst_n`` also loads the ring register with the Reset column.
 
 At a rising edge of ``ring_clk``:
 
@@ -437,8 +444,9 @@ At a rising edge of ``ring_clk``:
      - The configuration field (bits ``[5:0]`` before this edge's shift) is
        copied into the station.
 
-``ring_out`` is bit 0 of the register, so each unit adds one ring cycle to
-the chain.
+A capture at the edge of an update loads the configuration from before that
+update. ``ring_out`` is bit 0 of the register, so each unit adds one ring
+cycle to the chain.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -454,7 +462,7 @@ most 100 ns after it otherwise.
 
 Status (``err_count``, ``mma_count``, ``busy_cycles``) crosses the other way
 by a second handshake that repeats continuously, so a capture sees values at
-most about 100 ns old.
+most 100 ns old.
 
 Resets
 ------
@@ -478,9 +486,10 @@ Resets
        reset is asserted, and the default configuration is delivered to the
        core domain exactly once after the reset ends, whether or not a
        handshake was in progress. Commands already accepted continue to
-       execute. ``cmd_ready`` is low from about 3 cycles after
-       ``ring_rst_n`` falls until the defaults are delivered, and the new
-       ``rd_limit`` and ``cg_override`` take effect then.
+       execute. No command is accepted at the third or a later
+       ``core_clk`` edge after ``ring_rst_n`` falls, until the defaults are
+       delivered. The defaults govern every read request first offered 4 or
+       more cycles after ``cmd_ready`` rises.
    * - Both
      - As both rows above. After both resets end, ``cmd_ready`` stays low
        until the core domain holds the default configuration. Both resets

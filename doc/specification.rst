@@ -427,6 +427,9 @@ The effects then come at fixed edges:
    * - slice write (``sl_wr_*``)
      - written into both banks at ``P+1`` with the half mask
 
+A reset drops every effect of an operation in flight that is due after the
+first edge at which the quadrant's registered reset is low.
+
 Each PE's pipeline registers sit behind a clock gate enabled by the beats
 in flight, and ``acc`` and ``shadow`` behind one enabled by their updates.
 

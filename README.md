@@ -128,7 +128,7 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 |---|---|---|---|
 | Clock | 1.0 GHz | quadrant: setup +9.4 ps, hold +6.2 ps, both modes, SS and FF, extracted; stager: internal setup met, -45.2 ps on 4 outputs, hold +4.1 ps (final-13 R13, mended RTL); top (routed to 32 markers, RTL before the mends): setup -200.9 ps (L2 read data into the stager) and -57.3 ps on `scan_out[4]`, hold +9.4 ps (final-12 REL); misses, in `signoff/pending` | final-13 R13, final-12 REL |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
-| Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958 | bench `test=workload` |
+| Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958, on a 16 x 16 x 1024 INT8 GEMM: four output tiles, each of 16 MMAs on freshly loaded A and B tiles followed by its eight row stores and a release, the L2 answering each read 20 cycles after the request, measured from the first accepted command to the last token | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
 | Utilization | quadrant 52%, stager 46% | placed: quadrant 51.7%, stager 45.6%; routed: quadrant 53.4%, stager 49.7% (repair, tree and hold buffers on top of the placed target); top 34.8% of the core outside the partitions | place-2, final-12 REL |
 | Top channels | at most 12 um | 6 um, 7.1 um south of the stager, west column 11.88 um | level reports, final-12 REL |
