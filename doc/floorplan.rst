@@ -247,11 +247,28 @@ Pin windows
      - west
      - level with the middle of the channel south of the stager (y 63.76 um), M6
    * - ``mxu``
-     - commands, tokens, ring, ``ring_clk``, resets, scan
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[63]``, one group in that order
      - west
-     - 120 um centred on the edge, M4 and M6
+     - y 70.3 to 118.3 um, level with the stager, M4 and M6
+   * - ``mxu``
+     - ``tok_release[0]`` to ``[31]``, one group in that order
+     - west
+     - y 118.3 to 138.3 um, M4 and M6
+   * - ``mxu``
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_capture``,
+       ``ring_update``, ``ring_out``, one group in that order
+     - west
+     - y 138.3 to 148.3 um, nearest the ring station, M4 and M6
+   * - ``mxu``
+     - ``rst_n``, scan
+     - west
+     - y 28.3 to 148.3 um (120 um centred on the edge), M4 and M6
 
-``flow/mxu/io.tcl`` sets the top's regions, and the placer orders the pins within them. Every
+``flow/mxu/io.tcl`` sets the top's regions and groups, and the placer places each group within
+its band and orders the other pins within their regions. Left to the placer, which orders the
+west pins by the cells of the first global placement, the command word split into two clusters
+about 50 um apart (y 50 to 60 and 110 to 148 um, run final-13 R13), and the sequencer's logic
+between them stretched along the column. Every
 top port but the two clocks has its own buffer next to the pin, and the clocks get their root
 buffers from the clock tree. ``buffer_ports`` adds the buffers, each a BUFx4
 (``BUFFER_PORTS_ARGS``): left to choose, it took the smallest buffer, which with the HB delay

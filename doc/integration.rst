@@ -70,8 +70,10 @@ Placement and pins
 
 The outline is a 3:2 rectangle. The L2 read port is on its north edge and
 the L2 write port on its east edge, so the block stands with those two
-edges towards the L2, and the ports to the core are on the west edge. The
-placer orders the pins within each window, and the LEF gives each pin's
+edges towards the L2, and the ports to the core are on the west edge. On
+the west edge the command port, the tokens and the ring each stand as one
+group in bit order, in bands from the stager's level northward; the placer
+orders the other pins within each window, and the LEF gives each pin's
 place. The Interface page lists the ports (section Ports), and
 the Floorplan page derives the windows (section Pin windows).
 

@@ -60,5 +60,25 @@ place_pin -pin_name core_clk -layer M6 -location [list 0 [ord::dbu_to_microns $t
 puts "io: core_clk at y [format %.3f [ord::dbu_to_microns $track]] um"
 
 # Put commands, tokens, ring clock, resets and scan on the west edge
-set west [get_ports {cmd_* tok_* ring_* rst_n scan_*}]
-set_io_pin_constraint -pin_names $west -region left:[expr {$height / 2 - 60}]-[expr {$height / 2 + 60}]
+# The command, token and ring ports each stand as one group in bit order, in bands of the west
+# edge from the stager's level northward: the command word level with the stager, where the
+# sequencer's command queue meets the stager's west pins, the tokens north of it, and the ring
+# at the band's north end, nearest the ring station in the north strip. Left to the pin placer,
+# which orders them by the first global placement's cells, the command word split into two
+# clusters 50 um apart. The reset and scan ports take what the bands leave.
+set middle [expr {$height / 2}]
+proc io_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+set_io_pin_constraint -pin_names [concat cmd_valid cmd_ready [io_bits cmd_data 64]] \
+    -region left:[expr {$middle - 18}]-[expr {$middle + 30}] -group -order
+set_io_pin_constraint -pin_names [io_bits tok_release 32] \
+    -region left:[expr {$middle + 30}]-[expr {$middle + 50}] -group -order
+set_io_pin_constraint -pin_names {ring_clk ring_rst_n ring_in ring_shift ring_capture ring_update ring_out} \
+    -region left:[expr {$middle + 50}]-[expr {$middle + 60}] -group -order
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
+    -region left:[expr {$middle - 60}]-[expr {$middle + 60}]
