@@ -154,9 +154,8 @@ in the column, channels and strips.
 
 The block's static IR drop limit is 2% per rail at 2 mW per SRAM, shared as
 1.5% for the top and 0.5% for each partition. The drop in your grid adds to
-it. In run final-8 the block drew 161.3 mW in the testbench's sustained
-workload, and the top's drop was 0.432% (on the top routed with eight
-iterations; final-6: 0.455% on ``VDD`` and 0.427% on ``VSS``).
+it. In run final-14 T14 the block drew 160.9 mW in the testbench's sustained
+workload, and the top's drop was 0.433%.
 
 Clocks
 ------
@@ -365,12 +364,12 @@ partitions, or between a partition and the top's registers, takes one
 cycle. Port budgets count from the mean clock arrival at the partition's
 registers, and clock budgets from the ``core_clk`` pin of the block.
 
-The last column gives the figures of run final-8: the partitions' sign-off
-runs, and for the top and the flat figures a top routed with only eight
-iterations of detailed routing, which still has 1,475 routing violations
-(see the README's Open list), so the top's and the flat figures are not
-those of a clean routing. Clock figures in that column are at SS unless FF
-is named. The clock budgets follow the clock table, which sets them by
+The last column gives the measured figures: the partitions' sign-off runs
+of final-13 R13 (the mended RTL), and for the top and the flat figures run
+final-14 T14, the top on those partitions, whose routing still has 240
+markers (see the README's Open list), so the top's and the flat figures are
+not those of a clean routing. Clock figures in that column are at SS unless
+FF is named. The clock budgets follow the clock table, which sets them by
 partition.
 
 .. list-table::
@@ -380,14 +379,14 @@ partition.
    * - Budget
      - Figure (ps)
      - Reason
-     - Run final-8
+     - Runs final-13 R13, final-14 T14
    * - quadrant inputs: from the stager, and ``rst_n``, ``cg_override``,
        ``scan_en``, ``scan_mode``, ``scan_in`` from the top
      - input 670 max, 0 min
      - 300 ps inside each partition and 30 ps of uncertainty leave 670 ps
        for the launching partition and the top's route. A minimum of 0
        costs about one hold buffer per input bit.
-     - met, sign-off passes (worst setup +27.1 ps, hold +6.6 ps over all
+     - met, sign-off passes (worst setup +9.4 ps, hold +6.2 ps over all
        paths)
    * - quadrant outputs: ``sl_rd_valid_out``, ``sl_rd_data*``,
        ``scan_out``
@@ -400,17 +399,17 @@ partition.
        ``q*_sl_rd_data*``
      - input 670 max, 0 min
      - as the quadrant's inputs
-     - met; hold met (+4.5 ps at FF over the stager). The stager's
-       internal setup misses by 25.3 ps inside ``u_slice``.
+     - met; hold met (+4.1 ps over the stager). The stager's internal
+       setup is met.
    * - stager outputs to the quadrants: ``q*_bc_*``, ``q*_wb_*``,
        ``q*_pl_*``, ``q*_sl_rd_valid``, ``q*_sl_rd_addr*``,
        ``q*_sl_rd_half``, ``q*_sl_wr_*``
      - output 670 max, -30 min
      - as the quadrant's outputs
-     - setup -12.1 ps at ``q0_bc_b[10]``, 4 of the stager's 1,394 output
+     - setup -45.2 ps at ``q2_bc_b[34]``, 4 of the stager's 1,394 output
        endpoints. Flat: the hops from the stager to the quadrants have
-       setup and hold to spare (hold 92.6 ps or more at SS, 28.7 ps or more
-       at FF).
+       setup and hold to spare (hold 104.0 ps or more at SS, 40.6 ps or
+       more at FF).
    * - stager inputs from the top: ``cfg_rd_limit``, ``ld_*``, ``mma_*``,
        ``st_*``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
      - input 670 max, 0 min
@@ -426,7 +425,8 @@ partition.
      - input 620 max, 0 min
      - 550 ps at the block's pins, about 20 ps of pin buffer and about
        50 ps of M7 route with one repeater
-     - met
+     - met at the stager. Flat: -358.0 ps at SS from ``l2r_rsp_data[120]``
+       through a hold buffer of the top that drives the M7 route
    * - stager L2 outputs: ``l2r_req_valid``, ``l2r_req_addr``,
        ``l2r_req_mask``, ``l2r_rsp_ready``, ``l2w_valid``, ``l2w_addr``,
        ``l2w_slice``
@@ -448,32 +448,32 @@ partition.
      - Each partition's flops are to land 500 ps after the block's pin; the
        stager's own tree is the longer (its pin is budgeted early), the
        quadrant's the shorter.
-     - stager 259, quadrants 333 to 354
+     - stager 236, quadrants 296 to 311
    * - partition pin to its flops
      - stager 300 within 40, quadrants 220 within 20
      - With the pin budgets above it puts every partition's flops 500 ps
        after the block's pin, level with the top's.
-     - stager 240 to 310 (mean 277), quadrants 185 to 212 (mean 197)
+     - stager 245 to 308 (mean 276), quadrants 186 to 215 (mean 198)
    * - partition pin to its SRAM clock pins
      - stager 270, quadrants 190, within 10
      - 30 ps ahead of the flops, because the SRAM inputs need 50 ps of hold
        at every corner. The advance falls to about 16 ps at FF, so one hold
        buffer is budgeted per SRAM input.
-     - stager 233 to 258, 30 ahead (15 at FF). Quadrants 151 to 168, 38
-       ahead (17 at FF).
+     - stager 239 to 250, 30 ahead (15 at FF). Quadrants 165 to 186, 22
+       ahead (9 at FF).
    * - ``core_clk`` pin to the top's flops
      - 500, within 20
      - level with the partitions' flops
-     - 415 to 540 (mean 519)
+     - 497 to 557 (mean 535)
    * - insertion delay, worst sink, 5% late derate
      - 550
      - the segments above with derate, 50 ps inside the specification's
        limit of 600 ps
-     - 610 at SS, 390 at FF
+     - 593 at SS, 378 at FF
    * - skew over all flops and SRAM clock pins, flat
      - 80
      - 20 ps inside the specification's limit of 100 ps
-     - 158.5 at SS, 103.6 at FF
+     - 91 at SS, 79 at FF
 
 The port budgets stand in each partition's constraints and its sign-off
 configuration, and the clock budgets in the clock table script.

@@ -851,3 +851,47 @@ from place-4 on it is the commit of the flow that ran.
      - 3,410 after 15
      - 
      - final-13
+   * - final-14 X1
+     - ec38f67
+     - ``mxu``
+     - routing stage, west pins in ordered groups (stopped in its hold repair; T14 repeats it)
+     - -172.6 at the repair's start, +0.8 at its end (global route)
+     - -3.94
+     - 
+     - 205
+     - 
+     - 
+     - final-14
+   * - final-14 S1
+     - ec38f67 and port regions (not committed)
+     - ``mxu_stager``
+     - routing stage's global route failed (GRT-0116)
+     - -3.4 (placement)
+     - -0.01
+     - 
+     - 4,132
+     - 
+     - 
+     - final-14
+   * - final-14 S2
+     - ec38f67 and port regions without the L2 write port's (not committed)
+     - ``mxu_stager``
+     - detailed placement's region check failed (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final-14
+   * - final-14 T14
+     - ec38f67
+     - ``mxu``
+     - sign-off OPEN, 23 passed; routing, drc, lvs, slack, electrical and levels open (mended RTL, R13's partitions)
+     - -270.9
+     - -7.11
+     - +10.6
+     - 205
+     - 240
+     - 2,634.3
+     - final-14

@@ -5,20 +5,20 @@ mxu,bench_peak_macs_per_cycle,64
 mxu,bench_store_latency_cycles,10
 mxu,bench_workload_end_ns,4329
 mxu,bench_workload_start_ns,40
-mxu,cell_area_um2,2632.86
+mxu,cell_area_um2,2634.29
 mxu,core_area_um2,46570.7
 mxu,die_area_um2,46817.6
 mxu,excepted_endpoints,380
 mxu,exceptions,16
-mxu,hold_slack_ns,0.009413
+mxu,hold_slack_ns,0.010626
 mxu,max_delays_ns,11
 mxu,period_ns,1
-mxu,power_mw,161.183
-mxu,setup_slack_ns,-0.200859
+mxu,power_mw,160.912
+mxu,setup_slack_ns,-0.27088
 mxu,sustained_mac_ratio,0.958359
-mxu,synth_cells,16781
-mxu,timed_endpoints,15379
-mxu,wire_length_um,256421
+mxu,synth_cells,16867
+mxu,timed_endpoints,15377
+mxu,wire_length_um,271033
 mxu_quadrant,bench_cycles,4274
 mxu_quadrant,bench_macs_per_cycle,61.335
 mxu_quadrant,bench_peak_macs_per_cycle,64

@@ -10,7 +10,7 @@ project's own Tcl hooks, as a top level (`mxu`), one stager partition
 (`mxu_stager`) and four copies of the quadrant partition (`mxu_quadrant`),
 with twelve `fakeregfile_64x64` SRAMs.
 
-![The top of the release run, routed to 32 markers, without its supply grid: the partitions framed, clock nets in magenta, the keep-out in red (run final-12 REL)](runs/mxu-final-12.png)
+![The top on the mended RTL, routed to 240 markers, without its supply grid: the partitions framed, clock nets in magenta, the keep-out in red (run final-14 T14)](runs/mxu-final-14.png)
 
 ## Status
 
@@ -31,7 +31,20 @@ budget, 290 ps. Every level has its clock tree and scan chains. Only
 `signoff/pending` with its figure.
 
 Release 1.0 (commit 2df7637, below) predates 771a23f and carries both faults.
-No top has been routed from the mended RTL yet.
+
+Run final-14 (run record final-14) routed the top on the mended RTL for the first time, on
+R13's partitions (`make final-mxu FLOW_CORES=7`, commit ec38f67), and signed it off. The top's
+west pins now stand in ordered groups (the command word level with the stager, the tokens and
+the ring north of it; commit ec38f67): left to the pin placer the command word had split into
+two clusters 50 um apart, and the routing stage's first global route overflowed by 353. With
+the groups it overflowed by 205 and the setup repair started at -172.6 ps instead of -379.4 ps.
+Detailed routing ended at 325 markers after twenty iterations and the final stage's repair at
+241. The top gives `SIGNOFF OPEN` (23 passed; routing, drc, lvs, slack, electrical and levels
+open): its `clocks` group passes, hold is met (+10.6 ps), setup misses by 270.9 ps on the L2
+read inputs into the stager, where hold delay cells drive the route to the stager's pins, and
+the flat clock skew (91.2 ps) and insertion (593.0 ps) are now within the specification's
+limits. The top's figures below are this run's where they name final-14 T14. A stager run
+with its port registers kept at their pin windows (S1, S2, not committed) is in the record.
 
 Run final-13 (run record final-13) laid the design out again from an empty build
 folder on the mended RTL (`make signoff FLOW_CORES=7 SIGNOFF_SIDE_CORES=2`, commit
@@ -46,7 +59,7 @@ routing stage then ended with congestion, with the sequencer's line check at
 -368.9 ps, and detailed routing stood at 3,410 markers after fifteen iterations
 (release run: 32 after twenty). It was stopped as not converging. R13 therefore
 has no top sign-off, flat timing, clock table or top hand-off views. The top's
-figures below are still the release run's, on the RTL before the mends.
+top was routed afterwards, in final-14 (above).
 
 Run final-12 (run record final-12) is the release run of 1.0: `make signoff` from a clean
 clone of commit 2df7637 with an empty build folder, in one piece, in 4 h 43 min on a new
@@ -116,9 +129,9 @@ scripts: the top's figures of that time came from that database, which still had
 
 The quadrant is signed off: `SIGNOFF PASS` with all 28 checks under `--release` (final-12
 REL, the same figures as final-8 and final-9). The stager gives `SIGNOFF OPEN` on slack and
-electrical (final-12 REL, 25 checks passed). The top gives `SIGNOFF FAIL` on the release run's
-32-marker database (final-12 REL; figures below), whose only failed group is `clocks` on the
-outdated pending row, now removed. The south quadrants now stand on the die's south edge and
+electrical (final-12 REL, 25 checks passed; final-13 R13 on the mended RTL: slack, clocks and
+electrical open). The top on the mended RTL gives `SIGNOFF OPEN` (final-14 T14, 23 passed;
+routing, drc, lvs, slack, electrical and levels open). The south quadrants now stand on the die's south edge and
 the south channel is 7.1 um, which took the ring station off a two-row strip
 along the die's bottom (Floorplan page, Sizes). In run final-8 the
 partitions ran the flow of commit 801171c and the top that of 0d110f4
@@ -126,23 +139,23 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | quadrant: setup +9.4 ps, hold +6.2 ps, both modes, SS and FF, extracted; stager: internal setup met, -45.2 ps on 4 outputs, hold +4.1 ps (final-13 R13, mended RTL); top (routed to 32 markers, RTL before the mends): setup -200.9 ps (L2 read data into the stager) and -57.3 ps on `scan_out[4]`, hold +9.4 ps (final-12 REL); misses, in `signoff/pending` | final-13 R13, final-12 REL |
+| Clock | 1.0 GHz | quadrant: setup +9.4 ps, hold +6.2 ps, both modes, SS and FF, extracted; stager: internal setup met, -45.2 ps on 4 outputs, hold +4.1 ps (final-13 R13, mended RTL); top (routed to 240 markers, mended RTL): setup -270.9 ps at SS (L2 read data into the stager), -31.3 ps at TT, -37.4 ps on `tok_release[27]`, hold +10.6 ps (final-14 T14); misses, in `signoff/pending` | final-13 R13, final-14 T14 |
 | Placed cells | about 125,000 | 126,290 at placement (4 x 22,089, 20,978, 16,956) | place-2 |
 | Sustained workload | at least 0.90 of peak | 61.34 of 64 MACs per cycle, 0.958, on a 16 x 16 x 1024 INT8 GEMM: four output tiles, each of 16 MMAs on freshly loaded A and B tiles followed by its eight row stores and a release, the L2 answering each read 20 cycles after the request, measured from the first accepted command to the last token | bench `test=workload` |
 | Store slice to `l2w_valid` | at most 10 cycles | 10 cycles | bench `test=store_latency` |
 | Utilization | quadrant 52%, stager 46% | placed: quadrant 51.7%, stager 45.6%; routed: quadrant 53.4%, stager 49.7% (repair, tree and hold buffers on top of the placed target); top 34.8% of the core outside the partitions | place-2, final-12 REL |
 | Top channels | at most 12 um | 6 um, 7.1 um south of the stager, west column 11.88 um | level reports, final-12 REL |
 | Keep-out | 15 x 15 um, south-west quarter, nothing through M7 | in place, check passes | floorplan check |
-| SLVT share | at most 32% of cells | quadrant 24.98%, stager 16.32%, top 11.74% (routed) | final-12 REL |
-| Hold buffers | under 8% of cell area | quadrant 1.22%, stager 3.26%, top 4.81% (routed) | final-12 REL |
-| Banks' clock | 30 ps ahead of the flops at SS | quadrant 38 ps, stager 30 ps ahead (flat, routed) | final-12 REL |
-| Partition clock pins | stager 220 ps, quadrants 290 ps, within 15 ps (Clock table page) | stager 269.6 ps, quadrants 343.2 to 363.0 ps at SS (misses, `clock_budget` in `signoff/pending`) | final-12 REL |
-| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368%, stager 0.331%, top 0.432% | final-8 |
-| Power, workload | | quadrant 27.6 mW, stager 43.1 mW, whole design 161.2 mW | final-12 REL |
+| SLVT share | at most 32% of cells | quadrant 24.98%, stager 16.32% (final-12 REL), top 12.53% (routed, final-14 T14) | final-12 REL, final-14 T14 |
+| Hold buffers | under 8% of cell area | quadrant 1.22%, stager 3.26% (final-12 REL), top 5.21% (routed, final-14 T14) | final-12 REL, final-14 T14 |
+| Banks' clock | 30 ps ahead of the flops at SS | quadrant 22 ps, stager 30 ps ahead (flat, routed) | final-14 T14 |
+| Partition clock pins | stager 220 ps, quadrants 290 ps, within 15 ps (Clock table page) | stager 235.9 ps, quadrants 296 to 310.5 ps at SS (misses, `clock_budget` in `signoff/pending`) | final-14 T14 |
+| Static IR drop | 0.5% a partition, 1.5% top | quadrant 0.368%, stager 0.331% (final-8), top 0.433% (final-14 T14) | final-8, final-14 T14 |
+| Power, workload | | quadrant 27.7 mW, stager 42.7 mW (final-13 R13), whole design 160.9 mW | final-14 T14 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | top's draw: 28 of 30, 17 of 20 (survivors 20, 23, 94 and 100, equivalent by the arguments in the Design review page, which the check cannot prove); quadrant's draw: 29 of 30, 18 of 20 (3, 90 and 100 equivalent by the same page's arguments) | top's sign-off run, final-12 REL; the quadrant's mutant run on ea18d98 |
-| Skew, insertion delay, flat | 100 ps, 600 ps | 101.1 ps and 638.3 ps at SS, 82.8 ps and 401 ps at FF (misses at SS; the top's own flops spread over 67.9 ps, `doc/clock_table.rst`) | final-12 REL |
-| Setup and hold, flat, both modes | met | func: setup -207.2 ps at SS (TNS -5.70 ns, `l2r_rsp_data[384]` into the stager's `u_read`), hold +26.3 ps; func at FF and shift at SS and FF pass, hold included; setup misses | final-12 REL |
+| Skew, insertion delay, flat | 100 ps, 600 ps | 91.2 ps and 593.0 ps at SS, 79 ps and 378 ps at FF (met; the budgets of 80 and 550 ps miss, and the top's own flops spread over 60.2 ps, `doc/clock_table.rst`) | final-14 T14 |
+| Setup and hold, flat, both modes | met | func: setup -358.0 ps at SS (TNS -7.83 ns, `l2r_rsp_data[120]` into the stager's `u_read`), hold +12.1 ps at SS and +6.5 ps at FF; func at FF and shift at SS and FF pass, hold included; setup misses | final-14 T14 |
 
 ### Closed
 
@@ -211,52 +224,56 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   level's flow and sign-off, the project's scripts and the hand-off views
   (4 h 43 min), then `--release` at each level.
 - The top's hold, at the top (+9.4 ps) and flat in both modes at SS and FF,
-  and its `clocks` group, port skew included (final-12 REL).
+  and its `clocks` group, port skew included (final-12 REL; again on the
+  mended RTL in final-14 T14: +10.6 ps).
+- The top routed on the mended RTL and signed off to `SIGNOFF OPEN`
+  (final-14 T14), with its project scripts: scan shift, level reports,
+  clock table, flat timing, hand-off and bank markers.
+- The interface's and specification's twelve unsettled cases (command
+  withdrawal, response valid, lowered read limit, ring reset timing, capture
+  at an update, `busy_cycles`, bad release order, quadrant reset), and the
+  sustained rate's workload named in the table above.
 
 ### Open
 
-- The mended RTL (771a23f) has no routed top. In final-13 R13 the top's
-  routing stage ended with congestion (first global route 353 overflow, the
-  sequencer's line check at -368.9 ps after the repair's incremental routes)
-  and detailed routing was stopped at 3,410 markers after fifteen iterations.
-  Every figure of the top below and in `signoff/pending` is the release run's
-  (final-12 REL), on the RTL with the two faults. Not tried: a bounded region
-  for the sequencer, and the top's first placement kept to the release run's
-  pin order.
+- The top on the mended RTL (final-14 T14) gives `SIGNOFF OPEN`. Its
+  routing ends at 240 markers in sign-off (190 of them at x 0 to 40 um,
+  y 100 to 120 um, beside the stager's north-west corner and the north
+  channel's mouth; release run: 32), LVS finds 36 shorts, and DRC, `M4.W.3`
+  apart, 84 markers of seven rules at the same place. Rows `mxu:routing`,
+  `mxu:lvs`, `mxu:drc`.
+- The top's setup (final-14 T14): -270.9 ps at SS on 210 endpoints (TNS
+  -7.11 ns) and -31.3 ps at TT, on the L2 read inputs into the stager: the
+  tree stage's hold repair put HB4xp67 delay cells beside the input buffers
+  in the channel between the north quadrants, and they drive the route down
+  to the stager's pins (0.69 ns of slew). Outputs miss by 37.4 ps on 17
+  endpoints (`partition_rst_n` through the pin gate to `tok_release`). 224
+  slew pins at SS and 2 capacitance pins (the same delay cells; a net that
+  one buffer in the column drives 70 um along the north strip to 22 ring
+  station loads). Hold is met (+10.6 ps). Flat timing: func -358.0 ps at SS
+  on the same input; hold met in both modes. Not tried: the delay cells
+  moved to the stager's end of the route, as a scripted ECO on the routed
+  database. Rows `mxu:slack`, `mxu:electrical`.
 - The stager on the mended RTL (final-13 R13): outputs -45.2 ps on four
-  endpoints (long wires from the port registers' last buffers to their pins),
+  endpoints (long wires from the port registers' last buffers to their pins;
+  the registers of the two west ports stand up to 150 um east of their pins,
+  drawn towards the B operand's SRAMs; S1 kept them at their windows but its
+  L2 write port region congested the east strip, and S2 failed its
+  placement check, run record final-14),
   two slew pins (worst 0.3432 ns), and a clock slew of 146.1 ps at TT on
   `u_slice/l2w_addr[45]`, hung 93 um from its branch buffer; rows
   `mxu_stager:slack`, `mxu_stager:electrical` and `mxu_stager:clocks`.
-- The top has no clean routed database. In the release run of 1.0 (final-12
-  REL, commit 2df7637) detailed routing ended at 32 markers after twenty
-  iterations (the same counts as final-11 T7), 29 of them beside the
-  stager's west end and the mouth of the south channel (x 0 to 40 um, y 60
-  to 120 um), where the stager's 179 west pins, the column's logic and the
-  nets climbing to M7 over the stager's west edge meet, and three `Rect Only`
-  on M6 at x 120 um. The final stage's routing repair that keeps every wire
-  went to 44 and the routed database stayed; the repairs that took the nets'
-  wires off first had made it worse (final-10 T6, final-11 T7). Sign-off
-  counts 33 markers; LVS finds 28 shorts (final-8: 92), and DRC, `M4.W.3`
-  apart, 41 markers of five rules. Not yet tried: a new pin plan for the
-  stager's west edge, and the top's drivers of those pins placed beside them.
 - The top's logic (about 2,600 um2 with its buffers) still does not fit the
   12 um west column: the sequencer spills into both channels and the north
   strip, no bounded region for it has been built, and its own paths decide
   setup whenever the L2 ports do not (T9: -229.4 ps at global routing, a
   `NOR2x1` driving 16 loads at 263 ps of slew).
-- The top's setup (final-12 REL): -200.9 ps at SS on 140 endpoints (TNS
-  -4.81 ns), L2 read data from the top's pins into the stager; -57.3 ps on
-  `scan_out[4]` (the scan outputs' old repeaters, taken off in commit 02d756d,
-  T8, not yet in a signed-off build); 278 slew pins (worst 0.80 ns) and one
-  capacitance pin. Hold is met (+9.4 ps).
-- Clocks (flat, final-12 REL): skew 101.1 ps and insertion 638.3 ps at SS
-  against 100 and 600 (82.8 ps and 401 ps at FF); the partitions' pins arrive
-  late against their budgets (stager 269.6 ps against 220, quadrants 343.2 to
-  363.0 ps against 290), the top's own flops spread over 67.9 ps and the
-  stager's over 54.8 ps (budget 40). The balance's rounds do not always
-  narrow the spread: in T8 the fifth round's changes left the column's groups
-  60 ps late, and the balance now takes such a round back (commit 0925f18, T9).
+- Clocks (flat, final-14 T14): skew 91.2 ps and insertion 593.0 ps at SS,
+  within the limits of 100 and 600 but not the budgets of 80 and 550; the
+  partitions' pins arrive late against their budgets (stager 235.9 ps
+  against 220, quadrants 296 to 310.5 ps against 290 within 15), the top's
+  own flops spread over 60.2 ps at SS and 78.7 ps at FF (budget 20) and the
+  stager's over 62.5 ps (budget 40); 21 budget misses (row `clock_budget`).
 - The stager in the release run (final-11 S6's flow): setup -16.9 ps inside
   (`l2w_ready` into `u_slice`) and -8.3 ps on eight outputs, four slew pins
   (worst 0.3346 ns, a pair of HB delay cells that the long-wire repair had
@@ -265,20 +282,19 @@ partitions ran the flow of commit 801171c and the top that of 0d110f4
   write clock gates (worst 0.3566 ns, each driven by a `NAND2x1` 74 um away).
   A repair on the routed extraction, routed again, undid itself (final-10 E1),
   so it is off.
-- Flat timing (final-12 REL): func setup -207.2 ps at SS on the L2 read
-  inputs into the stager; hold is met in both modes at SS and FF.
 - DRC `M4.W.3` at the banks inside the partitions, a `tool:` row: the top's
   sign-off run, with the banks' LEF named, still reads them as empty cells;
-  tried again with `signoff` 1.6d in final-12 REL: 253 markers, all within
-  2.5 um of a bank. `make bank-markers` stands in: it fails on any such
-  marker farther than 2.5 um from every bank (passes on final-12 REL's 310
+  tried again with `signoff` 1.6d in final-12 REL (253 markers) and in
+  final-14 T14 (301 markers), all within 2.5 um of a bank. `make bank-markers` stands in: it fails on any such
+  marker farther than 2.5 um from every bank (passes on final-14 T14's 380
   marker shapes, fails on its bad case).
-- Hand-off (final-12 REL): the stager's views miss their own check by up to
-  29.4 ps and the top's by up to 51.6 ps; the partitions' views still carry
-  a BUFx4 driving cell on their data inputs. R13's stager views (final-13 H1)
-  match every input margin exactly and read outputs up to 33.7 ps early at
-  FF, on outputs that end in long wires (102.5 ps of wire on `q2_bc_b[30]`),
-  which the views' lumped output tables give back only in part.
+- Hand-off (final-14 T14): LEF and netlist checks pass at every level and
+  the quadrant's views pass. The stager's views (R13) read outputs up to
+  33.7 ps early at FF, on outputs that end in long wires from port
+  registers that the placer drew towards their SRAMs (run record
+  final-14, S1); the top's views miss their flat comparison by up to
+  90.9 ps (`l2r_rsp_data[120]`, behind a hold delay cell), hold at
+  `l2w_ready` by 59.7 ps and outputs by 38.6 ps. Row `handoff`.
 - The quadrant's surviving mutants 3, 90 and 100 and the top's draw's 20, 23,
   94 and 100 are equivalent by the arguments in the Design review page,
   Surviving mutants, which the mutant check does not prove: it takes the
@@ -314,8 +330,9 @@ The figures in the Status table above are this run's where it names final-12 REL
 Main has moved on since 2df7637 by the RTL mends of 771a23f and by four flow changes: the
 stager's long-wire repair without the HB cells (bd6fdb2, S7), the top's scan outputs without
 their old repeaters (02d756d, T8), the balance's guard (0925f18, T9) and the top's first
-placement started from the west column (5ea93db, P1). The partitions of final-13 R13 were built
-with all of them; no top has been routed with them.
+placement started from the west column (5ea93db, P1), and since by the top's west pins in
+ordered groups (ec38f67). The partitions of final-13 R13 were built with all of them, and the
+top of final-14 T14 on those partitions; no release has been cut from them.
 
 To rebuild the release: clone commit 2df7637, link `build/` to an empty folder, and run `make
 signoff FLOW_CORES=7` (the results repeat only at 7 threads a level). To rebuild the hand-off
