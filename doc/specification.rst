@@ -77,8 +77,8 @@ pointers) use a synchronous reset, since no scan flip-flop of the kit has an
 asynchronous one. Data registers (operands, products, sums, accumulators,
 port fields, line buffers) have no reset, because every one of them is
 written before a valid flag lets it be used. Only the reset synchronizers'
-flip-flops, the partition reset register and each partition's reset register
-at its port have an asynchronous reset. They have no scan twin in the kit and
+flip-flops, the partition reset register, its three copies for the pin gates
+and each partition's reset register at its port have an asynchronous reset. They have no scan twin in the kit and
 stay off the scan chains.
 
 ``rst_n`` enters ``mxu_reset_sync`` in the top. Its output resets the top's
@@ -90,9 +90,13 @@ edge, so every partition register takes its reset at the same edge as the
 sequencer, however short the ``rst_n`` pulse, even one that holds no edge.
 A partition leaves reset two cycles after the sequencer. In ``scan_mode`` the
 partitions' registers are not cleared and only sample their ``rst_n``. The
-handshake outputs are gated at the pins by the raw ``rst_n`` and by the
-partition reset register, so that no transfer happens from the fall of
-``rst_n`` until the partitions' registers hold their reset values.
+handshake outputs are gated at the pins by the raw ``rst_n`` and by copies of
+the partition reset register, so that no transfer happens from the fall of
+``rst_n`` until the partitions' registers hold their reset values. Each copy
+is cleared and released with the partition reset register. One serves
+``cmd_ready`` and ``tok_release`` on the west edge, one ``l2r_req_valid`` and
+``l2r_rsp_ready``, and one ``l2w_valid``, so that each stands beside its own
+pins; synthesis keeps them apart (``keep``).
 
 ``ring_rst_n`` enters a second ``mxu_reset_sync`` on ``ring_clk``. A third
 synchronizer carries the ring reset into the core domain (see Ring

@@ -155,11 +155,26 @@ module mxu #(
     // Register the partitions' reset
     // It is asserted with core_rst_n, before any edge, so that the partitions take their reset
     // at the same edge as the sequencer however short rst_n is, and released one edge after it.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    (* keep *) always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             partition_rst_n <= 1'b0;
         end else begin
             partition_rst_n <= 1'b1;
+        end
+    end
+
+    // Copies of the partitions' reset register for the pin gates
+    // Each clears and releases with partition_rst_n. One serves the command and token pins on
+    // the west edge, one the L2 read port's and one the L2 write port's, so that each can stand
+    // beside its own pins; the keep attribute stops synthesis from merging the equal registers.
+    logic [2:0] gate_rst_n;
+    for (genvar copy = 0; copy < 3; copy++) begin : gen_gate_reset
+        (* keep *) always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                gate_rst_n[copy] <= 1'b0;
+            end else begin
+                gate_rst_n[copy] <= 1'b1;
+            end
         end
     end
 
@@ -556,15 +571,16 @@ module mxu #(
 
     // Gate the handshake outputs until the partitions are reset
     // The raw reset closes the ports at once. The partitions' reset falls with it, through the
-    // synchronizer and the partition reset register, and keeps them closed until it is released,
-    // one edge after the sequencer's: by then every partition register holds its reset value.
-    logic ports_open;
-    assign ports_open    = rst_n & partition_rst_n;
-    assign cmd_ready     = sequencer_cmd_ready & ports_open;
-    assign tok_release   = sequencer_tok_release & {32{ports_open}};
-    assign l2r_req_valid = stager_l2r_req_valid & ports_open;
-    assign l2r_rsp_ready = stager_l2r_rsp_ready & ports_open;
-    assign l2w_valid     = stager_l2w_valid & ports_open;
+    // synchronizer and the copies of the partition reset register, and keeps them closed until
+    // it is released, one edge after the sequencer's: by then every partition register holds its
+    // reset value.
+    logic [2:0] ports_open;
+    assign ports_open    = {3{rst_n}} & gate_rst_n;
+    assign cmd_ready     = sequencer_cmd_ready & ports_open[0];
+    assign tok_release   = sequencer_tok_release & {32{ports_open[0]}};
+    assign l2r_req_valid = stager_l2r_req_valid & ports_open[1];
+    assign l2r_rsp_ready = stager_l2r_rsp_ready & ports_open[1];
+    assign l2w_valid     = stager_l2w_valid & ports_open[2];
     assign ring_out      = station_ring_out & ring_rst_n;
 
     // Drive the slice on both halves and enable the half that address bit 5 selects
