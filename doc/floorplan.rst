@@ -247,9 +247,10 @@ Pin windows
      - west
      - level with the middle of the channel south of the stager (y 63.76 um), M6
    * - ``mxu``
-     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[63]``, one group in that order
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[63]``, in that order
      - west
-     - y 70.3 to 118.3 um, level with the stager, M4 and M6
+     - y 69.56 to 98.81 um, level with the stager's west side, a pin every 0.45 um on M4
+       and M6 in turn
    * - ``mxu``
      - ``tok_release[0]`` to ``[31]``, one group in that order
      - west
@@ -264,13 +265,29 @@ Pin windows
      - west
      - y 28.3 to 148.3 um (120 um centred on the edge), M4 and M6
 
-``flow/mxu/io.tcl`` sets the top's regions and groups, and the placer places each group within
-its band and orders the other pins within their regions. Left to the placer, which orders the
-west pins by the cells of the first global placement, the command word split into two clusters
-about 50 um apart (y 50 to 60 and 110 to 148 um, run final-13 R13), and the sequencer's logic
-between them stretched along the column. Every
-top port but the two clocks has its own buffer next to the pin, and the clocks get their root
-buffers from the clock tree. ``buffer_ports`` adds the buffers, each a BUFx4
+Inside the stager each output port's registers stand at its window. Before the first placement
+``flow/mxu_stager/port_regions.tcl`` puts each quadrant port's output registers (with the
+inverter or buffer between each and its pin) in a band 12 um deep along the port's output
+pins, 6 um longer at each end, and each register of the L2 write port in the channel north or
+south of the B SRAMs, whichever lies nearer its pin on the east edge (boxes over x 212.5 to
+247.9 um, y 0.54 to 10 and 30.5 to 39.96 um, reaching over the SRAMs' ends so that each
+region holds more than 300 um2). The port's logic and input registers stay free. The long wire
+from an SRAM or from the slice then lies on the register's input, inside the cycle, and the
+output to the pin stays short. Left free, the placer drew the west ports' registers up to
+150 um east of their pins towards the B SRAMs and the write port's registers to the stager's
+middle (run final-13 R13).
+
+``flow/mxu/io.tcl`` places the command word itself, sets the top's other regions and groups,
+and the placer places each group within its band and orders the other pins within their
+regions. Left to the placer, which orders the west pins by the cells of the first global
+placement, the command word split into two clusters about 50 um apart (y 50 to 60 and 110 to
+148 um, run final-13 R13), and the sequencer's logic between them stretched along the column.
+As one group in a band from y 70.3 to 118.3 um the placer packed it into 6 um at the band's
+north end, at the mouth of the channel north of the stager (y 103.5 to 109.7 um, run final-14
+T14), where 190 of the top's 240 routing markers then lay. Every top port but the two clocks
+gets its own buffer, and the clocks get their root buffers from the clock tree; the placer
+places the port buffers with the rest of the logic, so an input's buffer may stand at its
+load rather than at its pin. ``buffer_ports`` adds the buffers, each a BUFx4
 (``BUFFER_PORTS_ARGS``): left to choose, it took the smallest buffer, which with the HB delay
 cells freed was HB3xp67 at 1,366 pins. ``scan_mode`` is the exception, since the functional
 constraints hold it at 0, so ``flow/mxu/buffer_ports.tcl`` buffers that port itself.

@@ -71,10 +71,10 @@ Placement and pins
 The outline is a 3:2 rectangle. The L2 read port is on its north edge and
 the L2 write port on its east edge, so the block stands with those two
 edges towards the L2, and the ports to the core are on the west edge. On
-the west edge the command port, the tokens and the ring each stand as one
-group in bit order, in bands from the stager's level northward; the placer
-orders the other pins within each window, and the LEF gives each pin's
-place. The Interface page lists the ports (section Ports), and
+the west edge the command port stands in bit order, spread level with the
+stager's west side, and the tokens and the ring each stand as one group in
+bit order in bands north of it; the placer orders the other pins within
+each window, and the LEF gives each pin's place. The Interface page lists the ports (section Ports), and
 the Floorplan page derives the windows (section Pin windows).
 
 .. list-table::
@@ -221,8 +221,8 @@ cycles after ``rst_n`` rises, and after a ring reset not before the core
 domain holds the default configuration.
 
 ``cmd_ready``, ``l2r_req_valid``, ``l2r_rsp_ready``, ``l2w_valid`` and
-``tok_release`` are gated at the pins by the raw ``rst_n`` and by the
-partition reset register, which is cleared as soon as ``rst_n`` falls, so
+``tok_release`` are gated at the pins by the raw ``rst_n`` and by copies of
+the partition reset register, which are cleared as soon as ``rst_n`` falls, so
 they are low from that moment until the partitions' registers hold their
 reset values, however short the reset. ``ring_out`` is 0 while ``ring_rst_n`` is
 asserted. When ``rst_n`` falls, the L2 must discard the read responses

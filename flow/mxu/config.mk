@@ -107,6 +107,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route.tcl
 # from the delay line's stage that suits it on that global route, before the flow's repairs
 # (flow/mxu/route.tcl, flow/mxu/route_balance.tcl); the stage's end reports the groups again
 export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/route_report.tcl
+# The routing stage's legaliser may move a cell this far, x and y in um (flow/mxu/route.tcl)
+export MXU_ROUTE_PLACE_REACH = 100 40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The flow repairs slew and timing after global routing, and flow/mxu/route.tcl lets every
@@ -157,6 +159,9 @@ export CAP_MARGIN = 20
 # Sign-off found 2.8 ps of hold missing at FF on one top path after a margin of 10 ps (run
 # final-5): the flow's last repair times global-route parasitics.
 export HOLD_SLACK_MARGIN = 20
+# A hold delay cell that drives a wire longer than this (um) goes to the wire's far end, after
+# the tree stage's repair and the routing stage's (flow/mxu/hold_cells.tcl)
+export MXU_HOLD_WIRE_BOUND = 25
 
 # Final
 # M8 and M9 get their resistance again for the drop analysis, and the partitions' layouts are

@@ -397,6 +397,19 @@ source $::env(MXU_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Put the hold delay cells at the far end of their long wires (flow/mxu/hold_cells.tcl) and
+# repair hold again with them there, until no delay cell drives a long wire
+source flow/mxu/hold_cells.tcl
+for {set round 1} {$round <= 4} {incr round} {
+  if {![::mxu_hold_cells_to_loads $::env(MXU_HOLD_WIRE_BOUND)]} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -60,12 +60,15 @@ place_pin -pin_name core_clk -layer M6 -location [list 0 [ord::dbu_to_microns $t
 puts "io: core_clk at y [format %.3f [ord::dbu_to_microns $track]] um"
 
 # Put commands, tokens, ring clock, resets and scan on the west edge
-# The command, token and ring ports each stand as one group in bit order, in bands of the west
-# edge from the stager's level northward: the command word level with the stager, where the
-# sequencer's command queue meets the stager's west pins, the tokens north of it, and the ring
-# at the band's north end, nearest the ring station in the north strip. Left to the pin placer,
-# which orders them by the first global placement's cells, the command word split into two
-# clusters 50 um apart. The reset and scan ports take what the bands leave.
+# The command word stands in bit order, spread evenly over the west edge level with the
+# stager's west side, a pin every 0.45 um on M4 and M6 in turn, where the sequencer's command
+# queue in the west column meets the stager's west pins. The tokens and the ring stand as
+# groups in bit order in bands north of it, the ring at the band's north end, nearest the ring
+# station in the north strip. Left to the pin placer, which orders them by the first global
+# placement's cells, the command word split into two clusters 50 um apart; as one group it
+# stood packed at 0.09 um over 6 um at the mouth of the channel north of the stager, beside
+# the stager's north-west corner, where the routing markers then gathered. The reset and scan
+# ports take what the bands leave.
 set middle [expr {$height / 2}]
 proc io_bits {name width} {
     set bits {}
@@ -74,8 +77,24 @@ proc io_bits {name width} {
     }
     return $bits
 }
-set_io_pin_constraint -pin_names [concat cmd_valid cmd_ready [io_bits cmd_data 64]] \
-    -region left:[expr {$middle - 18}]-[expr {$middle + 30}] -group -order
+proc io_place_spread {pins y0 y1 layers} {
+    set block [ord::get_db_block]
+    set step [expr {($y1 - $y0) / double([llength $pins] - 1)}]
+    set index 0
+    foreach pin $pins {
+        set layer [[ord::get_db_tech] findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
+        set tracks [[$block findTrackGrid $layer] getGridY]
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set want [ord::microns_to_dbu [expr {$y0 + $index * $step}]]
+        set track [expr {[lindex $tracks 0] + round(($want - [lindex $tracks 0]) / double($pitch)) * $pitch}]
+        place_pin -pin_name $pin -layer [$layer getName] -location [list 0 [ord::dbu_to_microns $track]] \
+            -pin_size [list 0.192 [ord::dbu_to_microns [$layer getWidth]]] -force_to_die_boundary
+        incr index
+    }
+    puts "io: [llength $pins] pins from y [format %.3f $y0] to [format %.3f $y1] um"
+}
+io_place_spread [concat cmd_valid cmd_ready [io_bits cmd_data 64]] \
+    [expr {$stager_middle - 18}] [expr {$stager_middle + 11.25}] {M4 M6}
 set_io_pin_constraint -pin_names [io_bits tok_release 32] \
     -region left:[expr {$middle + 30}]-[expr {$middle + 50}] -group -order
 set_io_pin_constraint -pin_names {ring_clk ring_rst_n ring_in ring_shift ring_capture ring_update ring_out} \

@@ -42,3 +42,29 @@ if {[info commands ::mxu_global_route] eq ""} {
     }
   }
 }
+
+# Put the hold delay cells that the stage's timing repair adds at the far end of their long
+# wires (flow/mxu/hold_cells.tcl); the flow legalises and routes them again after the repair
+source flow/mxu/hold_cells.tcl
+if {[info commands ::mxu_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::mxu_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::mxu_repair_timing_helper {*}$args
+    ::mxu_hold_cells_to_loads $::env(MXU_HOLD_WIRE_BOUND)
+  }
+}
+
+# Let the routing stage's legaliser move a cell farther than its default of 500 sites and 100
+# rows. The die's north-west corner, where the ring station stands in the north strip above
+# the west column, fills to 86% of its area with the tree stage's hold cells on the station's
+# scan links, and the legaliser found no site within the default reach for 18 cells there
+# after the stage's slew repair (DPL-0036, run final-15, T2 and T3).
+if {[info commands ::mxu_detailed_placement] eq ""} {
+  rename ::detailed_placement ::mxu_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement $::env(MXU_ROUTE_PLACE_REACH)
+    }
+    ::mxu_detailed_placement {*}$args
+  }
+}
