@@ -895,3 +895,36 @@ from place-4 on it is the commit of the flow that ran.
      - 240
      - 2,634.3
      - final-14
+   * - final-15 S4
+     - ab43ace with every cell of each quadrant port and every write port register in regions (not committed)
+     - ``mxu_stager``
+     - routing stage's first global route failed (GRT-0116)
+     - +5.3 (placement)
+     - 
+     - 
+     - 38
+     - 
+     - 
+     - final-15
+   * - final-15 S5
+     - ab43ace
+     - ``mxu_stager``
+     - detailed routing, 366 markers after its sixteenth iteration, not ended when landed
+     - +1.7 (placement)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - final-15
+   * - final-15 T4
+     - 3fc6fd8 on R13's partitions, 4 threads
+     - ``mxu``
+     - routing stage's global route (T2, T3 stopped there on DPL-0036)
+     - +0.7 after the repair (global route)
+     - 
+     - +19.9
+     - 268
+     - 
+     - 
+     - final-15
