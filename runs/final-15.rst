@@ -74,10 +74,12 @@ The trials that led to it, in order:
      - 36,110, 16,562, 14,476, 6,312, 3,908, 2,848, 2,111, 1,814, 1,433, 1,191, 807, 620,
        561, 470, 392, 366 (about 3 h for these sixteen)
 
-S5 costs 13% more wire, and its detailed routing converges far more slowly: after its fifth
-iteration the markers lay at x 140 to 200 um, y 10 to 30 um (the report of that iteration),
+S5 costs 13% more wire, and its detailed routing converges far more slowly: after iteration 5 (the router counts from 0) the markers lay at x 140 to 200 um, y 10 to 30 um (the report of that iteration),
 between the bands of the two east ports and under the L2 read window, where the read data
-from the north edge, the slice and the B operand's data to the west ports cross. S5 was still
+from the north edge, the slice and the B operand's data to the west ports cross. After iteration
+15 (the report of that iteration) 239 of its 366 markers lay at x 140 to 160 um, y 10
+to 30 um, 99 of them on M3 (176 on M3 in all), the shorts mostly between L2 read data nets (``l2r_rsp_data``), whose
+wires come down from the north edge's read window to the read unit's registers. S5 was still
 in detailed routing when this work was landed; it has no final database, views or sign-off.
 
 The top (T1 to T4)
