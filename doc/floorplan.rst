@@ -271,7 +271,9 @@ inverter or buffer between each and its pin) in a band 12 um deep along the port
 pins, 6 um longer at each end, and each register of the L2 write port in the channel north or
 south of the B SRAMs, whichever lies nearer its pin on the east edge (boxes over x 212.5 to
 247.9 um, y 0.54 to 10 and 30.5 to 39.96 um, reaching over the SRAMs' ends so that each
-region holds more than 300 um2). The port's logic and input registers stay free. The long wire
+region holds more than 300 um2). The port's logic and input registers stay free, but the
+placer keeps every other cell out of the boxes, so that they take their area from the rest of
+the stager (run final-15, S5: 18% of the quadrant ports' bands used). The long wire
 from an SRAM or from the slice then lies on the register's input, inside the cycle, and the
 output to the pin stays short. Left free, the placer drew the west ports' registers up to
 150 um east of their pins towards the B SRAMs and the write port's registers to the stager's

@@ -113,6 +113,20 @@ the setup repair ended at +0.7 ps and hold at +19.9 ps on the global route. No h
 an L2 input drives more than 30 um; 15 delay cells of the ring station's scan links do (T14:
 50, 44 of them on the L2 inputs, at up to 69.9 um).
 
+Why S5 routes slowly
+--------------------
+
+The region boxes keep every other cell out, though they are inclusive. In S5's placed
+database the four quadrant port bands (2,227 um2) hold their 1,944 member cells (397 um2,
+18% of the bands) and no other cell; in R13's, the same boxes held 7,223 cells of 1,054 um2.
+About 650 um2 of logic was pushed out of the bands into the rest of the stager, and the cells
+in x 140 to 160 um, y 10 to 30 um, where S5's markers gather, rose from about 970 to about
+1,430 (operand writers 422 and 450 against 317 and 289, slice 296 against 184). A band sized
+to its members (about 4 um deep at 60%) would give that area back, but a box of under 219 um2
+plus its cells makes the global placer diverge (GPL-0305, above); the next trial must either
+keep the bands long and shallow above that size, or hold the registers at the window by
+another means.
+
 Not done
 --------
 

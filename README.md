@@ -95,7 +95,10 @@ list below gives each. `runs/index.rst` lists every run with its commit.
   36,110 markers after the first iteration to 366 after the seventeenth
   (R13: 0 after ten), with the markers at x 140 to 200 um, y 10 to 30 um
   between the east ports' bands; it was still routing when this work was
-  landed. The top ran to its global route on R13's partitions only (T4).
+  landed. The placer keeps every other cell out of the port regions, which
+  its members fill to 18%, and about 650 um2 of logic moved into the middle
+  of the stager. The top ran to its global route on R13's partitions only
+  (T4).
 - The stager (final-13 R13): outputs -45.2 ps on four endpoints, two slew
   pins (worst 0.3432 ns) and 146.1 ps of clock slew at TT on
   `u_slice/l2w_addr[45]`; its views read outputs up to 33.7 ps early at FF.
