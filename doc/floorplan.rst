@@ -265,19 +265,16 @@ Pin windows
      - west
      - y 28.3 to 148.3 um (120 um centred on the edge), M4 and M6
 
-Inside the stager each output port's registers stand at its window. Before the first placement
-``flow/mxu_stager/port_regions.tcl`` puts each quadrant port's output registers (with the
-inverter or buffer between each and its pin) in a band 12 um deep along the port's output
-pins, 6 um longer at each end, and each register of the L2 write port in the channel north or
-south of the B SRAMs, whichever lies nearer its pin on the east edge (boxes over x 212.5 to
-247.9 um, y 0.54 to 10 and 30.5 to 39.96 um, reaching over the SRAMs' ends so that each
-region holds more than 300 um2). The port's logic and input registers stay free, but the
-placer keeps every other cell out of the boxes, so that they take their area from the rest of
-the stager (run final-15, S5: 18% of the quadrant ports' bands used). The long wire
-from an SRAM or from the slice then lies on the register's input, inside the cycle, and the
+Inside the stager each output port's registers stand at its window. After the global
+placement ``flow/mxu_stager/port_moves.tcl`` moves each register of a quadrant port or of the
+L2 write port that drives an output pin, with the inverter and port buffer between them, to
+that pin: three rows in from the north or south edge, or 3 um in from the east edge, and the
+legaliser then places them (in run final-15 S7 by 0.7 um on average, 11.1 um at most). The long
+wire from an SRAM or from the slice then lies on the register's input, inside the cycle, and the
 output to the pin stays short. Left free, the placer drew the west ports' registers up to
 150 um east of their pins towards the B SRAMs and the write port's registers to the stager's
-middle (run final-13 R13).
+middle (run final-13 R13). Inclusive regions at the windows (run final-15 S5) kept every other
+cell out of their boxes and crowded the stager's middle.
 
 ``flow/mxu/io.tcl`` places the command word itself, sets the top's other regions and groups,
 and the placer places each group within its band and orders the other pins within their

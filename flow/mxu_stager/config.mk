@@ -36,18 +36,6 @@ export MXU_KEEPOUT_ROWS = 78.5 0 95.5 40.5
 export MXU_CORNER_ROWS = 72.5 8 78.5 20 95.5 8 101.5 20
 export FOOTPRINT_TCL = flow/mxu_stager/pins.tcl
 export POST_FLOORPLAN_TCL = flow/mxu_stager/floorplan.tcl
-# Each output port's registers stay at its pin window (flow/mxu_stager/port_regions.tcl): a
-# quadrant port's cells in a band of this depth (um) along its pins, grown by the margin at
-# each end; the L2 write port's registers in the channel north or south of the B SRAMs
-# (boxes x0 y0 x1 y1 in um) nearer their pins on the east edge. The global placer takes the
-# area of every fixed cell of the core (219 um2 of taps and end caps) off each region's own
-# area, and diverged (GPL-0305) on boxes of 200 um2: the boxes reach over the SRAMs' ends to
-# stay above 300 um2, where the SRAMs leave the rows beside them.
-export MXU_PORT_REGION_DEPTH = 12
-export MXU_PORT_REGION_MARGIN = 6
-export MXU_WRITE_REGION_CELLS = u_slice/l2w_*
-export MXU_WRITE_REGION_NORTH = 212.5 30.5 247.914 39.96
-export MXU_WRITE_REGION_SOUTH = 212.5 0.54 247.914 10.0
 export MACRO_PLACEMENT_TCL = flow/mxu_stager/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = flow/mxu_stager/pdn.tcl
@@ -56,7 +44,12 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.56
-export POST_GLOBAL_PLACE_TCL = flow/common/checks.tcl
+# After the global placement each output register of the quadrant ports and the L2 write port
+# moves beside its pin, this many rows in from the north or south edge or this many um in from
+# the east edge (flow/mxu_stager/port_moves.tcl, which also runs the flow's checks)
+export POST_GLOBAL_PLACE_TCL = flow/mxu_stager/port_moves.tcl
+export MXU_PORT_MOVE_ROWS = 3
+export MXU_PORT_MOVE_EAST = 3
 export POST_RESIZE_TCL = flow/mxu_stager/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/reports.tcl
 export TNS_END_PERCENT = 100

@@ -49,6 +49,3 @@ foreach {cx0 cy0 cx1 cy1} $corners {
   set cut [cut_rows_in_box $block $corner_x0 $corner_y0 $corner_x1 $corner_y1]
   puts "stager keep-out: $cut rows cut over $cx0 $cy0 $cx1 $cy1 um"
 }
-
-# Keep each output port's registers at its pin window (flow/mxu_stager/port_regions.tcl)
-source flow/mxu_stager/port_regions.tcl
