@@ -11,8 +11,10 @@ Every flow run used 7 threads a level unless it says otherwise.
   boxes at the east end; S4 in a folder of its own;
 * S5: the stager in the project's checkout with only each quadrant port's output registers in
   its band and all the L2 write port's registers in the channels north and south of the B
-  SRAMs (``make final-mxu_stager FLOW_CORES=7``), then its sign-off;
+  SRAMs (``make final-mxu_stager FLOW_CORES=7``), stopped in detailed routing;
 * S6: as S5 with only the write port's address registers in a box, stopped at its placement;
+* S7: the stager from its floorplan with no regions, each output register moved beside its
+  pin after the global placement, in a folder of its own;
 * T1, T2 and T3: the top on R13's partitions in folders of their own, on 4 threads, to judge
   the new RTL, the command pins and the hold cell moves at the tree stage and the first
   global route;
@@ -72,15 +74,14 @@ The trials that led to it, in order:
    * - detailed routing, markers after each iteration
      - 21,346, 5,732, 4,602, 519, 140, 65, 19, 15, 15, 0 (62 min)
      - 36,110, 16,562, 14,476, 6,312, 3,908, 2,848, 2,111, 1,814, 1,433, 1,191, 807, 620,
-       561, 470, 392, 366 (about 3 h for these sixteen)
+       561, 470, 392, 366, 351, 353, 291, 268 (about 3 h 40 min for these twenty; stopped)
 
 S5 costs 13% more wire, and its detailed routing converges far more slowly: after iteration 5 (the router counts from 0) the markers lay at x 140 to 200 um, y 10 to 30 um (the report of that iteration),
 between the bands of the two east ports and under the L2 read window, where the read data
 from the north edge, the slice and the B operand's data to the west ports cross. After iteration
 15 (the report of that iteration) 239 of its 366 markers lay at x 140 to 160 um, y 10
 to 30 um, 99 of them on M3 (176 on M3 in all), the shorts mostly between L2 read data nets (``l2r_rsp_data``), whose
-wires come down from the north edge's read window to the read unit's registers. S5 was still
-in detailed routing when this work was landed; it has no final database, views or sign-off.
+wires come down from the north edge's read window to the read unit's registers. S5 has no final database, views or sign-off.
 
 The top (T1 to T4)
 ------------------
@@ -127,15 +128,69 @@ plus its cells makes the global placer diverge (GPL-0305, above); the next trial
 keep the bands long and shallow above that size, or hold the registers at the window by
 another means.
 
+Registers moved instead of regions (S7)
+---------------------------------------
+
+S7 keeps the floorplan of R13 (no regions) and, after the global placement, moves each
+register of a quadrant port or of the L2 write port that drives an output pin, with the
+single-input cells between it and the pin (its inverter and the port buffer), to that pin:
+three rows in from the north or south edge, or 3 um in from the east edge. The legaliser then
+places them among the other cells. S7 ran a trial copy of the hook in a folder of its own;
+commit 4dbbf72 holds the same moves (1,271 registers and 3,820 cells on R13's global
+placement, as in the trial) with the project's comments and settings
+(``flow/mxu_stager/port_moves.tcl``, ``MXU_PORT_MOVE_ROWS`` and ``MXU_PORT_MOVE_EAST``), so
+the main build has not yet run it.
+
+.. list-table:: The stager, R13, S5 and S7
+   :header-rows: 1
+
+   * - Figure
+     - R13
+     - S5 (regions)
+     - S7 (moves)
+   * - ``u_port0`` and ``u_port2`` ``bc_b`` registers, x (um), pins at 50.7 to 57.9
+     - 116.9 to 216.4 (median 206.3); 49.6 to 212.6 (median 105.6)
+     - in the bands
+     - 48.1 to 58.9 (median 53.1); 48.2 to 58.1 (median 53.1)
+   * - L2 write port's address registers, x (um), pins at 248.8
+     - 110.4 to 244.9
+     - in the box
+     - 242.2 to 246.5
+   * - other cells in the quadrant port bands' boxes
+     - 7,223 (1,054 um2)
+     - 0
+     - 7,996 (1,197 um2)
+   * - worst slack after placement (ps)
+     - +3.0
+     - +1.7
+     - +2.9, no port output among the worst eight
+   * - legaliser's moves (um, mean and largest)
+     - 
+     - 
+     - 0.7, 11.1
+   * - flops' clock arrival at the tree stage, SS (ps)
+     - 453.9 / 485.5 / 517.4
+     - 453.7 / 486.9 / 512.3
+     - 460.1 / 477.0 / 491.1
+   * - first global route: overflow, wire (um), usage
+     - 0, 360,497, 44.9%
+     - 0, 406,563, 50.5%
+     - 0, 373,944, 46.6%
+   * - detailed routing, markers after each iteration
+     - 21,346, 5,732, 4,602, 519, 140, 65, 19, 15, 15, 0
+     - 36,110 ... 366, 351, 353, 291, 268 after twenty (stopped)
+     - 24,870, 7,670, then still routing when this work was landed
+
+S5 was stopped after its twentieth iteration once S7 had passed its global route.
+
 Not done
 --------
 
-The top was not built on S5's stager, and no level was signed off from this record's runs:
-the stager's detailed routing had not ended. Nothing of the release run's figures that the
-mended RTL's layout lost is yet won back in a signed-off layout, and the project's scripts
-were not run on new databases. Open: the cause of S5's slow detailed routing at x 140 to
-200 um, and whether the hold repair's delay cells on the ring station's scan links belong in
-the north-west corner at all.
-
-``runs/mxu_stager-place-15.png`` is S5's placed stager (``make build/flow/pictures/mxu_stager.png``),
-the A SRAMs at the west end and the B SRAMs at the east, the keep-out hatched.
+The top was not built on a new stager, and no level was signed off from this record's runs:
+neither S5 nor S7 reached GDS within the session. None of the release run's figures that the
+mended RTL's layout lost is yet won back in a signed-off layout, and sign-off, flat timing,
+the clock table, the hand-off views and the other scripts were not run on new databases.
+Next: the stager's flow of commit 4dbbf72 to the end in the project's checkout and its
+sign-off, the top on it, the top's sign-off and every script. Open as well: whether the tree
+stage's hold repair's delay cells on the ring station's scan links belong in the die's
+north-west corner at all.

@@ -909,7 +909,7 @@ from place-4 on it is the commit of the flow that ran.
    * - final-15 S5
      - ab43ace
      - ``mxu_stager``
-     - detailed routing, 366 markers after its sixteenth iteration, not ended when landed
+     - detailed routing, 268 markers after twenty iterations; stopped
      - +1.7 (placement)
      - 
      - 
@@ -925,6 +925,17 @@ from place-4 on it is the commit of the flow that ran.
      - 
      - +19.9
      - 268
+     - 
+     - 
+     - final-15
+   * - final-15 S7
+     - 4dbbf72 (a trial copy of its hook, in a folder of its own)
+     - ``mxu_stager``
+     - detailed routing, 7,670 markers after its second iteration, still running when landed
+     - +2.9 (placement)
+     - 
+     - 
+     - 0
      - 
      - 
      - final-15

@@ -26,12 +26,12 @@ gives now:
 | `mxu` | `SIGNOFF OPEN`, 23 passed | routing, drc, lvs, slack, electrical, levels | final-14 T14 (commit ec38f67) |
 
 The stager's and the top's flows have changed since those runs (commits
-ab43ace, cb51d18 and 3fc6fd8: the stager's port registers in regions at
-their pin windows, the pin gates' own reset registers, the top's hold cells
-at the partition pins and the command pins spread), and neither level has
-been built to GDS on the new flow: the stager's run stood in detailed routing
-and the top had been run to its global route on the older partitions only
-(run record final-15). The figures below are those of R13 and T14. Every open
+4dbbf72, cb51d18 and 3fc6fd8: the stager's output registers moved beside
+their pins, the pin gates' own reset registers, the top's hold cells at the
+partition pins and the command pins spread), and neither level has been
+built to GDS on the new flow: the stager's run stood in detailed routing and
+the top had been run to its global route on the older partitions only (run
+record final-15). The figures below are those of R13 and T14. Every open
 check has a row in `signoff/pending` with its figure and cause, and the Open
 list below gives each. `runs/index.rst` lists every run with its commit.
 
@@ -90,15 +90,16 @@ list below gives each. `runs/index.rst` lists every run with its commit.
 ### Open
 
 - Sign-off of the stager and the top on the current flow: neither has been
-  built to GDS on it. The stager's run (final-15 S5) had a first global
-  route without overflow, but its detailed routing converged slowly, from
-  36,110 markers after the first iteration to 366 after the seventeenth
-  (R13: 0 after ten), with the markers at x 140 to 200 um, y 10 to 30 um
-  between the east ports' bands; it was still routing when this work was
-  landed. The placer keeps every other cell out of the port regions, which
-  its members fill to 18%, and about 650 um2 of logic moved into the middle
-  of the stager. The top ran to its global route on R13's partitions only
-  (T4).
+  built to GDS on it. A trial of the stager's register moves (final-15 S7,
+  a copy of the hook in a folder of its own) placed every port output
+  register beside its pin with no port output among the worst paths, and
+  its first global route did not overflow (373,944 um of wire, R13
+  360,497); its detailed routing began like R13's (24,870 and 7,670 markers
+  after the first two iterations; R13 21,346 and 5,732) and was still
+  running when this work was landed. The top ran to its global route on
+  R13's partitions only (T4). An earlier way, regions at the pin windows
+  (S5), kept every other cell out of them, and its detailed routing
+  converged far more slowly (268 markers after twenty iterations).
 - The stager (final-13 R13): outputs -45.2 ps on four endpoints, two slew
   pins (worst 0.3432 ns) and 146.1 ps of clock slew at TT on
   `u_slice/l2w_addr[45]`; its views read outputs up to 33.7 ps early at FF.
